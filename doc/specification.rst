@@ -1,0 +1,465 @@
+rdoq specification
+==================
+
+``rdoq`` is the VP9 trellis coefficient optimizer of one encoder core. It
+takes quantized blocks of 4x4 to 32x32 coefficients from the
+transform-quantization partition, walks each block in reverse scan order
+with a two-state trellis, and returns the chosen levels, their dequantized
+values and the new end of block, in the order in which the blocks arrived.
+It is one flat ASAP7 hard macro clocked at 900 MHz at the slow corner
+(SS, 0.63 V, 100 C). Two lanes work side by side, each on whole blocks.
+A cost generator turns each frame's token probabilities, written over
+APB, into the token costs that the lanes read.
+
+The ports, beat layouts, registers, protocols and resets are in the
+interface document. This document gives the function bit for bit, then
+the architecture, memories, clocks, floorplan and timing. The reference
+model (``model/rdoq_model.py``) follows the Function section exactly.
+
+Function
+--------
+
+Notation
+~~~~~~~~
+
+A block has N positions k = 0 to N-1 in scan order. At position k the
+input gives the level L_k, the residual r_k and the context code e_k (the
+interface document, section Coefficient bus), and the block's descriptor
+gives the size, plane, reference, context0, the multiplier m and the
+steps. The step of position k is s_k, the DC step for k = 0 and the AC
+step otherwise. ``abs`` is the magnitude, ``>>`` a right shift of a
+non-negative number, and ``MAX`` is 2^26 - 1. ``sat(x)`` is ``min(x, MAX)``.
+
+Candidates
+~~~~~~~~~~
+
+Each position has two candidate magnitudes: ``c0 = abs(L)`` and
+``c1 = max(abs(L) - 1, 0)``. A position with L = 0 has two equal
+candidates. The trellis state at a position is the index of its candidate
+(0 or 1).
+
+Tokens
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - magnitude
+     - token
+     - index t
+     - extra bits
+     - energy class
+   * - end of block
+     - EOB
+     - 0
+     -
+     -
+   * - 0
+     - ZERO
+     - 1
+     - 0
+     - 0
+   * - 1
+     - ONE
+     - 2
+     - 0
+     - 1
+   * - 2
+     - TWO
+     - 3
+     - 0
+     - 2
+   * - 3
+     - THREE
+     - 4
+     - 0
+     - 3
+   * - 4
+     - FOUR
+     - 5
+     - 0
+     - 3
+   * - 5, 6
+     - CAT1
+     - 6
+     - 1
+     - 4
+   * - 7 to 10
+     - CAT2
+     - 7
+     - 2
+     - 4
+   * - 11 to 18
+     - CAT3
+     - 8
+     - 3
+     - 5
+   * - 19 to 34
+     - CAT4
+     - 9
+     - 4
+     - 5
+   * - 35 to 66
+     - CAT5
+     - 10
+     - 5
+     - 5
+   * - 67 and more
+     - CAT6
+     - 11
+     - 14
+     - 5
+
+A non-zero magnitude also pays its sign and extra bits at 16 units each:
+``side(c) = 16 * (1 + extra bits)`` for c > 0, and 0 for c = 0.
+
+Context, band and cost row
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The token at position k is coded in context ``ctx_k``. For k = 0 it is
+context0 from the descriptor. For k >= 1 it depends on the candidate
+chosen at position k-1:
+
+``ctx_k(a) = (1 + e_k + class(candidate a at k-1)) >> 1``
+
+The two candidates at k-1 differ by at most one energy class, so their
+contexts differ by at most one and lie in one pair of adjacent contexts.
+The pair's lower context is ``base_k = min(ctx_k(1), 4)`` for k >= 1 and
+``base_0 = min(context0, 1)``; the slot of state a is
+``slot_k(a) = ctx_k(a) - base_k`` (0 or 1), and at position 0 it is
+``context0 - base_0``.
+
+The band of position k follows VP9. For 4x4 the bands of positions 0 to 15
+are 0 1 1 2 2 2 3 3 3 3 4 4 4 5 5 5; for the larger sizes they are
+0 1 1 2 2 2 3 3 3 3 4 4 4 4 4 5, and 5 from position 16 on.
+
+Each (size, plane, reference) has a table of 27 cost rows. Row ``base``
+(0 or 1) serves band 0; row ``2 + 5 * (band - 1) + base`` serves bands 1
+to 5. Its SRAM address is ``27 * g + row`` with
+``g = 4 * (size mod 2) + 2 * plane + reference``, in cost SRAM A for sizes
+0 and 1 and in cost SRAM B for sizes 2 and 3. Addresses 216 to 255 are
+unused. A row holds both contexts of its pair:
+
+.. list-table:: Cost row
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10t+9 : 10t
+     - cost of token t (0 to 11) in the lower context (slot 0)
+   * - 120+10t+9 : 120+10t
+     - cost of token t in the upper context (slot 1)
+   * - 247:240
+     - continuation cost of slot 0
+   * - 255:248
+     - continuation cost of slot 1
+
+Token costs
+~~~~~~~~~~~
+
+Costs are in 1/16 bit. The cost of a tree branch with probability p
+(1 to 255, in 1/256) is ``LOG[p] = round(16 * log2(256 / p))``, rounded
+half up, and ``LOG[0]`` is 128. The 256 entries, row by row from p = 0:
+
+.. code-block:: text
+
+    128 128 112 103  96  91  87  83  80  77  75  73  71  69  67  65
+     64  63  61  60  59  58  57  56  55  54  53  52  51  50  49  49
+     48  47  47  46  45  45  44  43  43  42  42  41  41  40  40  39
+     39  38  38  37  37  36  36  35  35  35  34  34  33  33  33  32
+     32  32  31  31  31  30  30  30  29  29  29  28  28  28  27  27
+     27  27  26  26  26  25  25  25  25  24  24  24  24  23  23  23
+     23  22  22  22  22  21  21  21  21  21  20  20  20  20  19  19
+     19  19  19  18  18  18  18  18  17  17  17  17  17  17  16  16
+     16  16  16  15  15  15  15  15  15  14  14  14  14  14  14  13
+     13  13  13  13  13  12  12  12  12  12  12  12  11  11  11  11
+     11  11  11  10  10  10  10  10  10  10   9   9   9   9   9   9
+      9   9   8   8   8   8   8   8   8   7   7   7   7   7   7   7
+      7   7   6   6   6   6   6   6   6   6   5   5   5   5   5   5
+      5   5   5   4   4   4   4   4   4   4   4   4   3   3   3   3
+      3   3   3   3   3   3   2   2   2   2   2   2   2   2   2   2
+      1   1   1   1   1   1   1   1   1   1   1   0   0   0   0   0
+
+With each probability pn first read as 1 when it is 0, write
+``Z(n) = LOG[pn]`` for the 0 branch of node n and ``O(n) = LOG[256 - pn]``
+for its 1 branch. The costs of one context are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cost
+     - sum
+   * - continuation
+     - O(0)
+   * - EOB
+     - Z(0)
+   * - ZERO
+     - O(0) + Z(1)
+   * - ONE
+     - O(0) + O(1) + Z(2)
+   * - TWO
+     - O(0) + O(1) + O(2) + Z(3) + Z(4)
+   * - THREE
+     - O(0) + O(1) + O(2) + Z(3) + O(4) + Z(5)
+   * - FOUR
+     - O(0) + O(1) + O(2) + Z(3) + O(4) + O(5)
+   * - CAT1
+     - O(0) + O(1) + O(2) + O(3) + Z(6) + Z(7)
+   * - CAT2
+     - O(0) + O(1) + O(2) + O(3) + Z(6) + O(7)
+   * - CAT3
+     - O(0) + O(1) + O(2) + O(3) + O(6) + Z(8) + Z(9)
+   * - CAT4
+     - O(0) + O(1) + O(2) + O(3) + O(6) + Z(8) + O(9)
+   * - CAT5
+     - O(0) + O(1) + O(2) + O(3) + O(6) + O(8) + Z(10)
+   * - CAT6
+     - O(0) + O(1) + O(2) + O(3) + O(6) + O(8) + O(10)
+
+Each token cost saturates at 1023 (no sum can exceed 896). The
+continuation cost is at most 128 and is stored in 8 bits.
+
+VP9 codes the end-of-block decision only after a non-zero token. A token
+that follows a ZERO token therefore pays its cost less the continuation
+cost of its context, and no block may end right after a ZERO token.
+
+Rates
+~~~~~
+
+At step k >= 1, for state a at position k-1 and state b at position k,
+with ``sigma = slot_k(a)``:
+
+``R(a, b) = cost[sigma][token(c_b)] + side(c_b) - (c_a at k-1 is 0 ? cont[sigma] : 0)``
+
+and the end of block after position k-1 costs ``cost[sigma][EOB]``. At
+position 0, with sigma the slot of context0, ``R0(b) = cost[sigma][token(c_b)] + side(c_b)``
+and an empty block costs ``cost[sigma][EOB]``. The rate of any of these
+is scaled by the multiplier: ``S(x) = (x * m + 128) >> 8``.
+
+Distortion
+~~~~~~~~~~
+
+The error of candidate c at position k is ``err = r_k + (abs(L_k) - c) * s_k``,
+so candidate 0 has ``r_k`` and candidate 1, when abs(L_k) > 0, has
+``r_k + s_k``. The distortion is the error squared, scaled by the block's
+shift d and rounded: ``D(c) = (err^2 + h) >> d`` with ``h = 2^(d-1)`` for
+d > 0 and 0 for d = 0.
+
+The shift keeps a 32x32 block at the largest step below 2^26 and keeps
+full precision at small steps. With w the bit length of the larger of the
+two steps (1 to 11) and ``B = 21, 19, 17, 15`` for sizes 0 to 3,
+``d = max(0, 2w + 2 - B)``. The multiplier is given by the partition in
+the same shifted units: a rate of x (in 1/16 bit) weighs ``x * m / 256``
+distortion units, that is ``m = 16 * lambda / 2^d`` for a Lagrangian lambda
+in squared coefficient units per bit. At step 8 the distortion is exact,
+and at step 1,828 of a 32x32 block one unit is 512 squared units.
+
+End of block
+~~~~~~~~~~~~
+
+A block may end after position k-1 only if the candidate chosen there is
+not 0 and every position from k on has abs(L) at most 1, so that zero is a
+candidate there. ``eobok_k`` is that second condition. The distortion of
+zeroing the positions from k on is
+``Zsum_k = sat(Zsum_(k+1) + Dz_k)``, with ``Zsum_N = 0`` and ``Dz_k`` the
+distortion of the zero candidate at k (candidate 0 when L_k is 0,
+candidate 1 when abs(L_k) is 1).
+
+Trellis
+~~~~~~~
+
+``P_k(b)`` is the best cost of positions k to N-1 with state b at k,
+without the rate of the token at k (which depends on k-1). Walking from
+k = N-1 down to 0:
+
+1. Start: ``P_(N-1)(b) = MAX`` if c_b at N-1 is 0, else ``D(c_b)``.
+2. Step k (k = N-1 down to 1), for each state a at k-1:
+
+   * option 0 and 1 (continue to state b at k):
+     ``sat(P_k(b) + sat(D_(k-1)(c_a) + S(R(a, b))))``
+   * option 2 (end of block after k-1): if allowed,
+     ``sat(D_(k-1)(c_a) + S(cost[sigma][EOB]) + Zsum_k)``, summed with
+     saturation left to right; else ``MAX``
+   * ``P_(k-1)(a)`` is the smallest option; among equal options the lowest
+     number wins.
+
+3. Step 0 (the decision): options ``sat(P_0(b) + S(R0(b)))`` for b = 0, 1,
+   and option 2, the empty block, ``sat(S(cost[EOB]) + Zsum_0)`` if
+   ``eobok_0``, else ``MAX``; the lowest number wins among equals.
+
+A block of N positions takes N steps: steps N-1 to 1 and the decision. At
+each step k the survivor nibble holds the chosen option of state 0 in bits
+1:0 and of state 1 in bits 3:2; the decision stores its option in bits 1:0
+and 0 in bits 3:2. Step k's nibble goes to bits ``4*(k mod 16) + 3 : 4*(k mod 16)``
+of survivor row ``k div 16`` of the block.
+
+A step is saturated when a new path metric, or the chosen total of the
+decision, equals MAX. The model counts saturated steps; the sustained
+workload has none.
+
+Traceback and results
+~~~~~~~~~~~~~~~~~~~~~
+
+The traceback starts from the decision. Option 2 gives ``eob = 0``.
+Otherwise the state at position 0 is the option, and for k = 1 to N-1 the
+option of step k for the state at k-1 gives the state at k, until option
+2 gives ``eob = k``. A block that never takes option 2 has ``eob = N``.
+
+For position k < eob the level is ``sign(L_k) * c_state``; from eob on it is
+0. The dequantized value is the level times s_k, and for 32x32 it is
+halved and taken towards zero. ``last_coded`` is 1 at position eob - 1,
+and ``last`` at position N - 1.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - job
+   * - input distributor
+     - 1
+     - registered skid buffer on the coefficient bus; framing and descriptor checks; gives each whole block to the lane with the fewest steps not yet walked, skipping a lane whose descriptor queue or coefficient ring is full; order FIFO of lane numbers; holds a frame-start block for the table update
+   * - coefficient buffer
+     - per lane
+     - 256x256 SRAM as a ring of 256 rows of 8 words; write assembly register of 4 beats; descriptor queue of D blocks; one port shared by row writes, walk reads and traceback reads
+   * - branch-metric pipeline
+     - per lane
+     - reads words in reverse scan order, forms the candidates, tokens, classes, band and row address, reads one cost row a step, selects the rates, scales rate and distortion, and accumulates Zsum
+   * - trellis
+     - per lane
+     - two-state add-compare-select with the end of block as a third option, 26-bit saturating path metrics; packs the survivor nibbles 16 steps to a row
+   * - traceback
+     - per lane
+     - starts when its block's walk ends; follows the survivors from position 0 forward at two positions a cycle, rereads the words and writes two results a cycle into its result buffer
+   * - survivor memory
+     - 1
+     - 256x64 SRAM as two rings of 128 rows, one a lane, N/16 rows a block; one port shared by four streams
+   * - output merger
+     - 1
+     - takes blocks in the order FIFO's order, looking one block ahead so that a lane change costs no cycle; registered skid buffer on the result bus
+   * - cost generator
+     - 1
+     - converts each context's probabilities as its third word arrives, keeps the previous context's costs, and writes each row into the matching cost SRAM of every lane
+   * - APB interface and crossing
+     - 1
+     - APB3 slave in ``pclk``, request and acknowledge crossing into ``clk``, four reset synchronizers
+
+The descriptor queue depth D is set by the cycle model
+(``model/cycle_model.py``) on the sustained workload and on the sequence of
+one 32x32 block followed by 64 4x4 blocks; see the run record of the
+cycle model for the figure and the chosen D.
+
+The walk of a lane takes one step a cycle. Consecutive blocks follow each
+other with no bubble: the cycle in which the decision of one block is made
+also starts the next block's path metrics. The trellis loop is the
+26-bit add, the three-way compare and the survivor select; the rates,
+multiplications, distortions and Zsum are computed in the branch-metric
+pipeline ahead of it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - organization
+     - use of the port
+   * - coefficient buffer, one a lane
+     - ``fakeram7_256x256``
+     - ring of 256 rows of 8 words (2,048 positions)
+     - write 1 row in 4 cycles while a block arrives, walk read 1 in 8, traceback read 1 in 4: at most 5/8
+   * - cost SRAM A, one a lane
+     - ``fakeram7_256x256``
+     - 216 rows for sizes 0 and 1
+     - 1 read a step; written only by the cost generator
+   * - cost SRAM B, one a lane
+     - ``fakeram7_256x256``
+     - 216 rows for sizes 2 and 3
+     - as A
+   * - survivor memory, shared
+     - ``fakeram_256x64``
+     - two rings of 128 rows, N/16 rows a block
+     - each lane writes 1 row in 16 steps and reads 1 in 8: at most 3/8
+
+The design assumes that a write replaces the whole row, that read data is
+valid only in the cycle after the read and may change after it, and that
+the contents survive both resets. Every row read is captured in a register
+in the cycle after the read. The kit's models merge a write with the old
+row and give unknown data after a cycle with the chip enable low, so the
+project's own models (``tb/models/``) stand in for both macros in
+simulation. Every SRAM sits behind a wrapper module. The macros have
+typical timing only, so every figure that rests on them is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` runs everything but the APB slave and its side of the crossing,
+which run on ``pclk``. Each lane has one clock gate, a wrapper around the
+kit's integrated clock gate with its test enable on ``scan_en``. Its
+enable is high while the lane holds a block (from the cycle the
+distributor assigns it until its last result beat has left the lane),
+while the core domain is in reset, and while the update window is open.
+
+Each reset input passes a two-flop synchronizer into each clock domain.
+The ``clk`` side of the crossing is cleared by the ``clk`` copies of both
+resets and the ``pclk`` side by the ``pclk`` copies. ``coef_ready`` and
+``res_valid`` are gated with the ``clk`` copy of ``rst_n``. The minimum
+length of each reset, 4 cycles of ``pclk`` and 8 of ``clk``, covers the
+synchronizers (3 cycles), one full cycle of the slower clock with both
+sides of the crossing in reset, and the clock gates, which open in the
+first cycle of reset.
+
+Full scan uses the kit's scan flops (``SDFH``, output QN, so the chains
+invert), swapped in after the floorplan and stitched by location after
+global placement. K = 8 chains: chains 0 to 6 hold the ``clk`` flops and
+chain 7 the ``pclk`` flops, and no chain ends on a synchronizer's first
+stage. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. The
+flow's constraints leave ``scan_en`` free, so that the flow sees the shift
+paths through the clock gates and repairs their hold; only the sign-off
+modes hold it by case analysis.
+
+Sizing
+------
+
+The lane count is the parameter ``LANES`` (1 to 3, 2 planned). The bus
+carries two words a cycle, the peak of two lanes, so three lanes cannot
+raise the throughput and one lane halves it. The trial synthesis counts
+cells at each lane count; its run record gives the figures and the
+outline that follows from them.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long edge horizontal, at 53% utilization
+of standard cells and macros over the core. The six 84 um macros stand in
+one row along the north edge, lane 0 to the west and lane 1 to the east as
+mirror images, with the coefficient buffers nearest the centre. Each
+macro's pins are on one vertical edge on M4, so each is mirrored to face
+its pins into a channel that opens south into the lane's logic band. The
+wide registers and selects sit in the channels next to the pins. The
+survivor SRAM sits in the south band at the centre, between the two
+trellises. The APB interface and the cost generator sit in the centre gap
+under the north pins, and the distributor and the merger at the centre of
+the south edge, under the bus pins, which follow the pin order in the
+interface document.
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the
+supply pins are on M9. Static IR drop stays within 3% a rail, with 2.0 mW
+for each 256x256 SRAM and 0.6 mW for the 256x64.
+
+Timing
+------
+
+The slow corner is SS, 0.63 V, 100 C, and hold is met at SS and FF. Setup
+uncertainty is 33 ps on ``clk`` and 300 ps on ``pclk``, hold uncertainty
+10 ps, and the on-chip variation derate 5% early and late on cells and
+nets (10% on the SRAMs, which have a typical view only). Port delays are
+445 ps on the coefficient and result buses and 5.0 ns on APB, counted from
+the mean clock arrival at the port registers. LVT is the base cell
+flavour; SLVT is used on the loop and the worst paths, at most 25% of the
+cells.
