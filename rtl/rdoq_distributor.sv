@@ -1,0 +1,313 @@
+// Input distributor
+module rdoq_distributor
+  import rdoq_pkg::*;
+#(
+  parameter int LANES = 2,
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // coefficient bus
+  input  logic                       coef_valid,
+  output logic                       coef_ready,
+  input  logic [127:0]               coef_data,
+
+  // beats to the lanes
+  output logic [LANES-1:0]           beat_valid,
+  output logic [63:0]                beat_words,
+  output logic                       beat_first,
+  output descriptor_t                beat_descriptor,
+
+  // lane state
+  input  logic [LANES-1:0][8:0]      ring_free_rows,
+  input  logic [LANES-1:0]           desc_free,
+  input  logic [LANES-1:0][11:0]     pending_steps,
+  input  logic [LANES-1:0]           walk_idle,
+
+  // block order to the merger
+  output logic                       order_push,
+  output logic [LANE_BITS-1:0]       order_lane,
+  input  logic                       order_free,
+
+  // table update
+  output logic                       window_open,
+  output logic                       window_pending,
+  output logic                       window_start,
+  input  logic                       close,
+
+  // error events
+  output logic                       frame_error,
+  output logic                       code_error
+);
+
+  // descriptor bits within a beat
+  localparam int SIZE = 64;
+  localparam int START = 68;
+  localparam int FRAME = 69;
+
+  // Give the lanes time to report the last beats sent before their walk_idle is read.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  typedef enum logic [1:0] {
+    FRAME_IDLE,
+    FRAME_PENDING,
+    FRAME_WINDOW
+  } frame_state_t;
+
+  logic                  ready;
+  logic                  accept;
+  logic [8:0]            input_remaining;
+  logic                  stray;
+  logic                  misplaced;
+  logic                  keep;
+  logic                  hold;
+  logic                  hold_next;
+  logic                  head_valid;
+  logic                  head_valid_next;
+  logic [127:0]          head_data;
+  logic                  spare_valid;
+  logic                  spare_valid_next;
+  logic [127:0]          spare_data;
+  logic                  pop;
+
+  logic [8:0]            output_remaining;
+  logic [LANE_BITS-1:0]  output_lane;
+  logic                  head_start;
+  logic                  head_frame;
+  logic [1:0]            head_size;
+  logic                  pad;
+  logic                  send_next;
+  logic                  send_first;
+  logic                  emit;
+  logic [LANE_BITS-1:0]  target_lane;
+
+  logic [LANES-1:0][3:0] fits;
+  logic [LANES-1:0][LANES-1:0] fewer_steps;
+  logic [LANES-1:0]      eligible;
+  logic [LANES-1:0]      preferred;
+  logic [LANE_BITS-1:0]  chosen_lane;
+
+  frame_state_t          frame_state;
+  logic [2:0]            settle;
+  logic                  frame_granted;
+
+  logic [63:0]           raw_descriptor;
+  descriptor_t           descriptor;
+  logic                  unused_code;
+  logic [10:0]           steps;
+  logic [3:0]            step_width;
+  logic [4:0]            shift_sum;
+
+  // Beats left after a block's first beat: N/2 - 1
+  function automatic logic [8:0] remaining_beats(input logic [1:0] size);
+    case (size)
+      2'd0: remaining_beats = 9'd7;
+      2'd1: remaining_beats = 9'd31;
+      2'd2: remaining_beats = 9'd127;
+      default: remaining_beats = 9'd511;
+    endcase
+  endfunction
+
+  // Ring rows a block needs: N/8
+  function automatic logic [8:0] block_rows(input int size);
+    block_rows = 9'd2 << (2 * size);
+  endfunction
+
+  // Frame the beats as they arrive
+  assign accept = coef_valid && coef_ready;
+  assign stray = accept && !coef_data[START] && input_remaining == 9'd0;
+  assign misplaced = accept && coef_data[START] && input_remaining != 9'd0;
+  assign keep = accept && !stray;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_remaining <= 9'd0;
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= stray || misplaced;
+      if (accept && coef_data[START])
+        input_remaining <= remaining_beats(coef_data[SIZE +: 2]);
+      else if (accept && input_remaining != 9'd0)
+        input_remaining <= input_remaining - 9'd1;
+    end
+  end
+
+  // Two-entry input buffer
+  always_comb begin
+    head_valid_next = head_valid;
+    spare_valid_next = spare_valid;
+    if (pop) begin
+      head_valid_next = spare_valid || keep;
+      spare_valid_next = spare_valid && keep;
+    end else if (!head_valid) begin
+      head_valid_next = keep;
+    end else if (keep) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  // Stop taking beats behind a misplaced start or a frame start until that beat is sent
+  assign hold_next = (keep && coef_data[START] && (misplaced || coef_data[FRAME])) || (hold && !(pop && !spare_valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      hold <= 1'b0;
+      ready <= 1'b1;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      hold <= hold_next;
+      ready <= !(head_valid_next && spare_valid_next) && !hold_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && spare_valid)
+      head_data <= spare_data;
+    else if (keep && (pop || !head_valid))
+      head_data <= coef_data;
+    if (keep && head_valid && (spare_valid || !pop))
+      spare_data <= coef_data;
+  end
+
+  // Drop ready in the first cycle of reset
+  assign coef_ready = ready && !rst;
+
+  // Lane status, one cycle old
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int size = 0; size < 4; size++)
+        fits[lane][size] <= desc_free[lane] && ring_free_rows[lane] >= block_rows(size);
+      for (int other = 0; other < LANES; other++)
+        fewer_steps[lane][other] <= pending_steps[lane] < pending_steps[other];
+    end
+  end
+
+  // Choose the lane with the fewest pending steps, the lowest number on a tie
+  assign raw_descriptor = head_data[127:64];
+  assign head_size = raw_descriptor[1:0];
+  assign head_start = raw_descriptor[4];
+  assign head_frame = raw_descriptor[5];
+
+  always_comb begin
+    chosen_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      eligible[lane] = fits[lane][head_size];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      preferred[lane] = eligible[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other < lane && eligible[other] && !fewer_steps[lane][other])
+          preferred[lane] = 1'b0;
+        if (other > lane && eligible[other] && fewer_steps[other][lane])
+          preferred[lane] = 1'b0;
+      end
+      if (preferred[lane])
+        chosen_lane = LANE_BITS'(lane);
+    end
+  end
+
+  // Pad, pass on, or start a block
+  assign pad = head_valid && output_remaining != 9'd0 && head_start;
+  assign send_next = head_valid && output_remaining != 9'd0 && !head_start;
+  assign send_first = head_valid && output_remaining == 9'd0 && (!head_frame || frame_granted) && |preferred && order_free;
+  assign pop = send_next || send_first;
+  assign emit = pad || pop;
+  assign target_lane = send_first ? chosen_lane : output_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_remaining <= 9'd0;
+      beat_valid <= '0;
+      order_push <= 1'b0;
+      code_error <= 1'b0;
+    end else begin
+      beat_valid <= emit ? LANES'(1) << target_lane : '0;
+      order_push <= send_first;
+      code_error <= send_first && unused_code;
+      if (send_first)
+        output_remaining <= remaining_beats(head_size);
+      else if (pad || send_next)
+        output_remaining <= output_remaining - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      beat_words <= pad ? 64'd0 : head_data[63:0];
+      beat_first <= send_first;
+    end
+    if (send_first) begin
+      output_lane <= chosen_lane;
+      order_lane <= chosen_lane;
+      beat_descriptor <= descriptor;
+    end
+  end
+
+  // Replace unused codes in the first beat's descriptor
+  assign unused_code = raw_descriptor[7:6] == 2'd3 || raw_descriptor[34:24] == 11'd0 || raw_descriptor[45:35] == 11'd0 || raw_descriptor[63:46] != 18'd0;
+
+  always_comb begin
+    descriptor.size = raw_descriptor[1:0];
+    descriptor.plane = raw_descriptor[2];
+    descriptor.reference = raw_descriptor[3];
+    descriptor.context0 = raw_descriptor[7:6] == 2'd3 ? 2'd2 : raw_descriptor[7:6];
+    descriptor.multiplier = raw_descriptor[23:8];
+    descriptor.dc_step = raw_descriptor[34:24] == 11'd0 ? 11'd1 : raw_descriptor[34:24];
+    descriptor.ac_step = raw_descriptor[45:35] == 11'd0 ? 11'd1 : raw_descriptor[45:35];
+    descriptor.shift = 4'd0;
+
+    // Shift d = max(0, 2w + 2 - B) with B = 21 - 2 * size, that is 2 (w + size) - 19
+    steps = descriptor.dc_step | descriptor.ac_step;
+    step_width = 4'd1;
+    for (int bit_index = 1; bit_index < 11; bit_index++) begin
+      if (steps[bit_index])
+        step_width = 4'(bit_index + 1);
+    end
+    shift_sum = {1'b0, step_width} + {3'd0, descriptor.size};
+    if (shift_sum >= 5'd10)
+      descriptor.shift = 4'(2 * shift_sum - 5'd19);
+  end
+
+  // Frame start: drain the walks and open the update window
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_state <= FRAME_IDLE;
+      settle <= 3'd0;
+      frame_granted <= 1'b0;
+      window_start <= 1'b0;
+    end else begin
+      window_start <= 1'b0;
+      if (send_first)
+        frame_granted <= 1'b0;
+      case (frame_state)
+        FRAME_IDLE: begin
+          settle <= 3'd0;
+          if (head_valid && output_remaining == 9'd0 && head_frame && !frame_granted)
+            frame_state <= FRAME_PENDING;
+        end
+        FRAME_PENDING: begin
+          if (settle != SETTLE_CYCLES)
+            settle <= settle + 3'd1;
+          else if (&walk_idle) begin
+            frame_state <= FRAME_WINDOW;
+            window_start <= 1'b1;
+          end
+        end
+        default: begin
+          if (close) begin
+            frame_state <= FRAME_IDLE;
+            frame_granted <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign window_pending = frame_state == FRAME_PENDING;
+  assign window_open = frame_state == FRAME_WINDOW;
+
+endmodule
