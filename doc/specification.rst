@@ -245,14 +245,21 @@ so candidate 0 has ``r_k`` and candidate 1, when abs(L_k) > 0, has
 shift d and rounded: ``D(c) = (err^2 + h) >> d`` with ``h = 2^(d-1)`` for
 d > 0 and 0 for d = 0.
 
-The shift keeps a 32x32 block at the largest step below 2^26 and keeps
-full precision at small steps. With w the bit length of the larger of the
-two steps (1 to 11) and ``B = 21, 19, 17, 15`` for sizes 0 to 3,
-``d = max(0, 2w + 2 - B)``. The multiplier is given by the partition in
-the same shifted units: a rate of x (in 1/16 bit) weighs ``x * m / 256``
+The shift keeps a 32x32 block at the largest step below 2^26, keeps full
+precision at small steps, and lets the multiplier hold any practical
+Lagrangian in 16 bits. With w the bit length of the larger of the two steps
+(1 to 11), ``d = max(0, 2w - 12)``. The multiplier is given by the partition
+in the same shifted units: a rate of x (in 1/16 bit) weighs ``x * m / 256``
 distortion units, that is ``m = 16 * lambda / 2^d`` for a Lagrangian lambda
-in squared coefficient units per bit. At step 8 the distortion is exact,
-and at step 1,828 of a 32x32 block one unit is 512 squared units.
+in squared coefficient units per bit.
+
+The shift follows from three bounds. An error is below twice the step, so a
+distortion is below ``2^(2w + 2 - d)``, which is 2^14 units whenever d is
+positive; 1,024 positions of a 32x32 block then stay below 2^24, with the
+rest of the range left for the rates. A lambda of up to 0.3 step squared a
+bit gives ``m < 4.8 * 2^(2w - d)``, below 19,661 for every step. At steps
+up to 63 the distortion is exact, and at step 1,828 one unit is 1,024
+squared units, so a half-step error still counts 816 units.
 
 End of block
 ~~~~~~~~~~~~
@@ -293,9 +300,11 @@ each step k the survivor nibble holds the chosen option of state 0 in bits
 and 0 in bits 3:2. Step k's nibble goes to bits ``4*(k mod 16) + 3 : 4*(k mod 16)``
 of survivor row ``k div 16`` of the block.
 
-A step is saturated when a new path metric, or the chosen total of the
-decision, equals MAX. The model counts saturated steps; the sustained
-workload has none.
+A step is saturated when a new path metric that some allowed path reaches,
+or the chosen total of the decision, equals MAX. A state that no allowed
+path reaches (a zero candidate at position N-1, say) holds MAX without
+counting. The model counts saturated steps; the sustained workload has
+none.
 
 Traceback and results
 ~~~~~~~~~~~~~~~~~~~~~
@@ -321,7 +330,7 @@ Architecture
      - job
    * - input distributor
      - 1
-     - registered skid buffer on the coefficient bus; framing and descriptor checks; gives each whole block to the lane with the fewest steps not yet walked, skipping a lane whose descriptor queue or coefficient ring is full; order FIFO of lane numbers; holds a frame-start block for the table update
+     - registered skid buffer on the coefficient bus; framing and descriptor checks; gives each whole block to the lane with the fewest steps not yet walked, skipping a lane whose descriptor queue is full or whose coefficient ring has no free row; order FIFO of lane numbers; holds a frame-start block for the table update
    * - coefficient buffer
      - per lane
      - 256x256 SRAM as a ring of 256 rows of 8 words; write assembly register of 4 beats; descriptor queue of D blocks; one port shared by row writes, walk reads and traceback reads
@@ -347,10 +356,25 @@ Architecture
      - 1
      - APB3 slave in ``pclk``, request and acknowledge crossing into ``clk``, four reset synchronizers
 
+A lane takes a new block while its descriptor queue has a free entry and
+its coefficient ring has a free row. The block's rows are then written as
+rows come free, and the distributor holds ``coef_ready`` low while the
+lane waits for one. The traceback frees each ring row as soon as it has
+reread it, and frees the block's survivor rows and descriptor entry when
+its last result enters the result buffer. Waiting for room for the whole
+block instead would cost a tenth of the throughput, because a lane would
+then idle while it drains towards the 1,024 free words of a 32x32 block.
+The result buffer must be deeper than the traceback pipeline by the
+credit return, or the traceback stalls on its own buffer.
+
 The descriptor queue depth D is set by the cycle model
 (``model/cycle_model.py``) on the sustained workload and on the sequence of
-one 32x32 block followed by 64 4x4 blocks; see the run record of the
-cycle model for the figure and the chosen D.
+one 32x32 block followed by 64 4x4 blocks, and is 64. The sequence sets
+it: while the 32x32 block holds the head of the result order, the small
+blocks behind it stay queued, and the two queues must together hold most
+of them. With D = 64 the model gives 0.860 steps per lane per cycle on the
+sustained workload and 0.943 on the sequence (run record Cycle model of
+the lanes).
 
 The walk of a lane takes one step a cycle. Consecutive blocks follow each
 other with no bubble: the cycle in which the decision of one block is made

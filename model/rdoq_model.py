@@ -12,7 +12,6 @@ import time
 
 MAX = (1 << 26) - 1
 BLOCK_POSITIONS = (16, 64, 256, 1024)
-SHIFT_BASE = (21, 19, 17, 15)
 CONTEXTS_PER_FRAME = 528
 PROB_WORDS = 3 * CONTEXTS_PER_FRAME
 
@@ -154,7 +153,7 @@ def prob_words(frame_probs):
 
 def distortion_shift(size, dc_step, ac_step):
     width = max(dc_step, ac_step).bit_length()
-    return max(0, 2 * width + 2 - SHIFT_BASE[size])
+    return max(0, 2 * width - 12)
 
 
 @dataclasses.dataclass(frozen=True)
@@ -675,9 +674,9 @@ def run_selftest():
     test.expect("descriptor round trip", Descriptor.decode(value), descriptor)
     test.expect("unused codes", descriptor.has_unused_code(), True)
     test.expect("effective descriptor", descriptor.effective(),
-                EffectiveDescriptor(3, 1, 0, 2, 0xBEEF, 1, 1828, 9))
+                EffectiveDescriptor(3, 1, 0, 2, 0xBEEF, 1, 1828, 10))
     test.expect("shifts", [distortion_shift(size, step, step) for size in range(4) for step in (8, 1828)],
-                [0, 3, 0, 5, 0, 7, 0, 9])
+                [0, 10, 0, 10, 0, 10, 0, 10])
 
     # word fields
     word = Word(-32768, -2048, 9)
