@@ -38,22 +38,40 @@ module rdoq_cost_generator (
     8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0
   };
 
-  // Tokens that take the 0 branch and the 1 branch of each tree node
-  localparam logic [11:0] ZERO_BRANCH [11] = '{
-    12'h001, 12'h002, 12'h004, 12'h038, 12'h008, 12'h010,
-    12'h0C0, 12'h040, 12'h300, 12'h100, 12'h400
-  };
-  localparam logic [11:0] ONE_BRANCH [11] = '{
-    12'hFFE, 12'hFFC, 12'hFF8, 12'hFC0, 12'h030, 12'h020,
-    12'hF00, 12'h080, 12'hC00, 12'h200, 12'h800
-  };
+  // Tokens under the 0 branch and the 1 branch of each tree node
+  function automatic logic [11:0] branch_tokens(input logic [3:0] node, input logic branch);
+    case ({node, branch})
+      {4'd0, 1'b0}: branch_tokens = 12'h001;
+      {4'd0, 1'b1}: branch_tokens = 12'hFFE;
+      {4'd1, 1'b0}: branch_tokens = 12'h002;
+      {4'd1, 1'b1}: branch_tokens = 12'hFFC;
+      {4'd2, 1'b0}: branch_tokens = 12'h004;
+      {4'd2, 1'b1}: branch_tokens = 12'hFF8;
+      {4'd3, 1'b0}: branch_tokens = 12'h038;
+      {4'd3, 1'b1}: branch_tokens = 12'hFC0;
+      {4'd4, 1'b0}: branch_tokens = 12'h008;
+      {4'd4, 1'b1}: branch_tokens = 12'h030;
+      {4'd5, 1'b0}: branch_tokens = 12'h010;
+      {4'd5, 1'b1}: branch_tokens = 12'h020;
+      {4'd6, 1'b0}: branch_tokens = 12'h0C0;
+      {4'd6, 1'b1}: branch_tokens = 12'hF00;
+      {4'd7, 1'b0}: branch_tokens = 12'h040;
+      {4'd7, 1'b1}: branch_tokens = 12'h080;
+      {4'd8, 1'b0}: branch_tokens = 12'h300;
+      {4'd8, 1'b1}: branch_tokens = 12'hC00;
+      {4'd9, 1'b0}: branch_tokens = 12'h100;
+      {4'd9, 1'b1}: branch_tokens = 12'h200;
+      {4'd10, 1'b0}: branch_tokens = 12'h400;
+      default: branch_tokens = 12'h800;
+    endcase
+  endfunction
 
   localparam logic [7:0] LAST_ROW = 8'd215;
 
   typedef enum logic [2:0] {
     IDLE,
     CONVERT,
-    FLUSH,
+    DRAIN,
     WRITE,
     FINISH
   } state_t;
@@ -67,7 +85,10 @@ module rdoq_cost_generator (
   logic [2:0]  step;
   logic        last_step;
   logic [7:0]  probability;
-  logic [7:0]  log_index;
+  logic        lookup_valid;
+  logic [7:0]  lookup_index;
+  logic [3:0]  lookup_node;
+  logic        lookup_branch;
   logic        log_valid;
   logic [3:0]  log_node;
   logic        log_branch;
@@ -83,18 +104,19 @@ module rdoq_cost_generator (
   // Pick the probability of this step and its branch
   assign last_step = step == (phase == 2'd2 ? 3'd5 : 3'd7);
   assign probability = word_data[8 * step[2:1] +: 8] == 8'd0 ? 8'd1 : word_data[8 * step[2:1] +: 8];
-  assign log_index = step[0] ? 8'd0 - probability : probability;
 
   // Word sequencer
   always_ff @(posedge clk) begin
     if (clear) begin
       state <= IDLE;
       step <= 3'd0;
+      lookup_valid <= 1'b0;
       log_valid <= 1'b0;
       cost_write <= 1'b0;
       word_done <= 1'b0;
     end else begin
-      log_valid <= state == CONVERT;
+      lookup_valid <= state == CONVERT;
+      log_valid <= lookup_valid;
       cost_write <= 1'b0;
       word_done <= 1'b0;
       case (state)
@@ -106,14 +128,16 @@ module rdoq_cost_generator (
         CONVERT: begin
           step <= step + 3'd1;
           if (last_step)
-            state <= FLUSH;
+            state <= DRAIN;
         end
-        FLUSH: begin
-          if (phase == 2'd2 && context_index != 3'd0) begin
-            state <= WRITE;
-            cost_write <= 1'b1;
-          end else begin
-            state <= FINISH;
+        DRAIN: begin
+          if (!lookup_valid && !log_valid) begin
+            if (phase == 2'd2 && context_index != 3'd0) begin
+              state <= WRITE;
+              cost_write <= 1'b1;
+            end else begin
+              state <= FINISH;
+            end
           end
         end
         WRITE: begin
@@ -130,13 +154,18 @@ module rdoq_cost_generator (
   // Look up one branch cost a cycle
   always_ff @(posedge clk) begin
     if (state == CONVERT) begin
-      log_value <= LOG[log_index];
-      log_node <= {phase, step[2:1]};
-      log_branch <= step[0];
+      lookup_index <= step[0] ? 8'd0 - probability : probability;
+      lookup_node <= {phase, step[2:1]};
+      lookup_branch <= step[0];
+    end
+    if (lookup_valid) begin
+      log_value <= LOG[lookup_index];
+      log_node <= lookup_node;
+      log_branch <= lookup_branch;
     end
   end
 
-  assign tokens = log_branch ? ONE_BRANCH[log_node] : ZERO_BRANCH[log_node];
+  assign tokens = branch_tokens(log_node, log_branch);
 
   // Add each branch cost to the tokens below it
   always_ff @(posedge clk) begin

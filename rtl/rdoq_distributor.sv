@@ -72,6 +72,7 @@ module rdoq_distributor
   logic                  pop;
 
   logic [8:0]            output_remaining;
+  logic                  expect_first;
   logic [LANE_BITS-1:0]  output_lane;
   logic                  head_start;
   logic                  head_frame;
@@ -164,12 +165,13 @@ module rdoq_distributor
     end
   end
 
+  // Load the free entries whether or not a beat arrives, to keep coef_valid off their enables
   always_ff @(posedge clk) begin
     if (pop && spare_valid)
       head_data <= spare_data;
-    else if (keep && (pop || !head_valid))
+    else if (pop || !head_valid)
       head_data <= coef_data;
-    if (keep && head_valid && (spare_valid || !pop))
+    if (pop || !spare_valid)
       spare_data <= coef_data;
   end
 
@@ -211,9 +213,9 @@ module rdoq_distributor
   end
 
   // Pad, pass on, or start a block
-  assign pad = head_valid && output_remaining != 9'd0 && head_start;
-  assign send_next = head_valid && output_remaining != 9'd0 && !head_start;
-  assign send_first = head_valid && output_remaining == 9'd0 && (!head_frame || frame_granted) && |preferred && order_free;
+  assign pad = head_valid && !expect_first && head_start;
+  assign send_next = head_valid && !expect_first && !head_start;
+  assign send_first = head_valid && expect_first && (!head_frame || frame_granted) && |preferred && order_free;
   assign pop = send_next || send_first;
   assign emit = pad || pop;
   assign target_lane = send_first ? chosen_lane : output_lane;
@@ -221,6 +223,7 @@ module rdoq_distributor
   always_ff @(posedge clk) begin
     if (rst) begin
       output_remaining <= 9'd0;
+      expect_first <= 1'b1;
       beat_valid <= '0;
       order_push <= 1'b0;
       code_error <= 1'b0;
@@ -228,10 +231,13 @@ module rdoq_distributor
       beat_valid <= emit ? LANES'(1) << target_lane : '0;
       order_push <= send_first;
       code_error <= send_first && unused_code;
-      if (send_first)
+      if (send_first) begin
         output_remaining <= remaining_beats(head_size);
-      else if (pad || send_next)
+        expect_first <= 1'b0;
+      end else if (pad || send_next) begin
         output_remaining <= output_remaining - 9'd1;
+        expect_first <= output_remaining == 9'd1;
+      end
     end
   end
 
@@ -286,7 +292,7 @@ module rdoq_distributor
       case (frame_state)
         FRAME_IDLE: begin
           settle <= 3'd0;
-          if (head_valid && output_remaining == 9'd0 && head_frame && !frame_granted)
+          if (head_valid && expect_first && head_frame && !frame_granted)
             frame_state <= FRAME_PENDING;
         end
         FRAME_PENDING: begin

@@ -31,7 +31,12 @@ module rdoq_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      full <= 1'b0;
     end else begin
+      if (push && !pop)
+        full <= count == (POINTER_BITS + 1)'(DEPTH - 1);
+      else if (pop && !push)
+        full <= 1'b0;
       if (push)
         write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
       if (pop)
@@ -45,6 +50,5 @@ module rdoq_fifo #(
 
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
-  assign full = count == (POINTER_BITS + 1)'(DEPTH);
 
 endmodule

@@ -37,7 +37,7 @@ module rdoq_skid_buffer #(
       out_data <= spare_data;
     else if (advance && take)
       out_data <= in_data;
-    if (!advance && take)
+    if (!spare_valid)
       spare_data <= in_data;
   end
 
