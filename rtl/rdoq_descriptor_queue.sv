@@ -1,0 +1,156 @@
+// rdoq descriptor queue
+module rdoq_descriptor_queue
+  import rdoq_pkg::descriptor_t;
+#(
+  parameter int DEPTH = 64
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // arrival
+  input  logic        push,
+  input  descriptor_t push_descriptor,
+  input  logic        block_arrived,
+  output logic        free,
+  output logic        empty,
+  output logic [11:0] pending_steps,
+
+  // walk
+  output logic        walk_ready,
+  output logic [1:0]  walk_size,
+  input  logic        walk_take,
+  output descriptor_t walk_descriptor,
+  input  logic        walk_next,
+  input  logic        block_done,
+  output logic        walk_idle,
+
+  // traceback
+  output logic        coef_ready,
+  output logic [1:0]  coef_size,
+  input  logic        coef_take,
+  output logic        survivor_ready,
+  output logic [1:0]  survivor_size,
+  input  logic        survivor_take,
+  output logic [1:0]  trace_size,
+  output logic [10:0] trace_dc_step,
+  output logic [10:0] trace_ac_step,
+  input  logic        trace_release
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
+
+  function automatic index_t next_index(index_t index);
+    return (index == index_t'(DEPTH - 1)) ? index_t'(0) : index + index_t'(1);
+  endfunction
+
+  function automatic logic [11:0] block_steps(logic [1:0] size);
+    return 12'd16 << {size, 1'b0};
+  endfunction
+
+  descriptor_t entries [DEPTH];
+
+  index_t push_index;
+  index_t walk_take_index;
+  index_t walk_index;
+  index_t coef_index;
+  index_t survivor_index;
+  index_t trace_index;
+
+  count_t held;
+  count_t arrived;
+  count_t unwalked;
+  count_t coef_waiting;
+  count_t survivor_waiting;
+
+  logic [11:0] steps_in;
+  logic [11:0] steps_out;
+
+  // store the descriptor of a new block
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[push_index] <= push_descriptor;
+    end
+  end
+
+  // advance a cursor for each reader, all in block order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_index <= '0;
+      walk_take_index <= '0;
+      walk_index <= '0;
+      coef_index <= '0;
+      survivor_index <= '0;
+      trace_index <= '0;
+    end else begin
+      if (push) begin
+        push_index <= next_index(push_index);
+      end
+      if (walk_take) begin
+        walk_take_index <= next_index(walk_take_index);
+      end
+      if (walk_next) begin
+        walk_index <= next_index(walk_index);
+      end
+      if (coef_take) begin
+        coef_index <= next_index(coef_index);
+      end
+      if (survivor_take) begin
+        survivor_index <= next_index(survivor_index);
+      end
+      if (trace_release) begin
+        trace_index <= next_index(trace_index);
+      end
+    end
+  end
+
+  // count blocks at each stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+      arrived <= '0;
+      unwalked <= '0;
+      coef_waiting <= '0;
+      survivor_waiting <= '0;
+    end else begin
+      held <= held + count_t'(push) - count_t'(trace_release);
+      arrived <= arrived + count_t'(block_arrived) - count_t'(walk_take);
+      unwalked <= unwalked + count_t'(push) - count_t'(block_done);
+      coef_waiting <= coef_waiting + count_t'(block_done) - count_t'(coef_take);
+      survivor_waiting <= survivor_waiting + count_t'(block_done) - count_t'(survivor_take);
+    end
+  end
+
+  // count steps not yet walked
+  assign steps_in = push ? block_steps(push_descriptor.size) : 12'd0;
+  assign steps_out = walk_take ? block_steps(walk_size) : 12'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_steps <= '0;
+    end else begin
+      pending_steps <= pending_steps + steps_in - steps_out;
+    end
+  end
+
+  assign free = held != count_t'(DEPTH);
+  assign empty = held == '0;
+  assign walk_idle = unwalked == '0;
+
+  assign walk_ready = arrived != '0;
+  assign walk_size = entries[walk_take_index].size;
+  assign walk_descriptor = entries[walk_index];
+
+  assign coef_ready = coef_waiting != '0;
+  assign coef_size = entries[coef_index].size;
+  assign survivor_ready = survivor_waiting != '0;
+  assign survivor_size = entries[survivor_index].size;
+
+  assign trace_size = entries[trace_index].size;
+  assign trace_dc_step = entries[trace_index].dc_step;
+  assign trace_ac_step = entries[trace_index].ac_step;
+
+endmodule
