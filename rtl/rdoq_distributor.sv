@@ -83,7 +83,10 @@ module rdoq_distributor
   logic                  emit;
   logic [LANE_BITS-1:0]  target_lane;
 
-  logic [LANES-1:0][3:0] fits;
+  logic [LANES-1:0]      row_free;
+  logic [LANES-1:0]      queue_free;
+  logic                  row_start;
+  logic                  row_allowed;
   logic [LANES-1:0][LANES-1:0] fewer_steps;
   logic [LANES-1:0]      eligible;
   logic [LANES-1:0]      preferred;
@@ -98,7 +101,6 @@ module rdoq_distributor
   logic                  unused_code;
   logic [10:0]           steps;
   logic [3:0]            step_width;
-  logic [4:0]            shift_sum;
 
   // Beats left after a block's first beat: N/2 - 1
   function automatic logic [8:0] remaining_beats(input logic [1:0] size);
@@ -108,11 +110,6 @@ module rdoq_distributor
       2'd2: remaining_beats = 9'd127;
       default: remaining_beats = 9'd511;
     endcase
-  endfunction
-
-  // Ring rows a block needs: N/8
-  function automatic logic [8:0] block_rows(input int size);
-    block_rows = 9'd2 << (2 * size);
   endfunction
 
   // Frame the beats as they arrive
@@ -178,11 +175,12 @@ module rdoq_distributor
   // Drop ready in the first cycle of reset
   assign coef_ready = ready && !rst;
 
-  // Lane status, one cycle old
+  // Lane status, one cycle old. A lane's row starts are at least four cycles apart,
+  // so its free-row count has taken the last one by the time the next is decided.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int size = 0; size < 4; size++)
-        fits[lane][size] <= desc_free[lane] && ring_free_rows[lane] >= block_rows(size);
+      row_free[lane] <= ring_free_rows[lane] != 9'd0;
+      queue_free[lane] <= desc_free[lane];
       for (int other = 0; other < LANES; other++)
         fewer_steps[lane][other] <= pending_steps[lane] < pending_steps[other];
     end
@@ -197,7 +195,7 @@ module rdoq_distributor
   always_comb begin
     chosen_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = fits[lane][head_size];
+      eligible[lane] = row_free[lane] && queue_free[lane];
     end
     for (int lane = 0; lane < LANES; lane++) begin
       preferred[lane] = eligible[lane];
@@ -212,9 +210,11 @@ module rdoq_distributor
     end
   end
 
-  // Pad, pass on, or start a block
-  assign pad = head_valid && !expect_first && head_start;
-  assign send_next = head_valid && !expect_first && !head_start;
+  // Pad, pass on, or start a block; each row of four beats waits for a free ring row
+  assign row_start = output_remaining[1:0] == 2'd0;
+  assign row_allowed = !row_start || row_free[output_lane];
+  assign pad = head_valid && !expect_first && head_start && row_allowed;
+  assign send_next = head_valid && !expect_first && !head_start && row_allowed;
   assign send_first = head_valid && expect_first && (!head_frame || frame_granted) && |preferred && order_free;
   assign pop = send_next || send_first;
   assign emit = pad || pop;
@@ -266,16 +266,15 @@ module rdoq_distributor
     descriptor.ac_step = raw_descriptor[45:35] == 11'd0 ? 11'd1 : raw_descriptor[45:35];
     descriptor.shift = 4'd0;
 
-    // Shift d = max(0, 2w + 2 - B) with B = 21 - 2 * size, that is 2 (w + size) - 19
+    // Shift d = max(0, 2w - 12) with w the bit length of the larger step
     steps = descriptor.dc_step | descriptor.ac_step;
     step_width = 4'd1;
     for (int bit_index = 1; bit_index < 11; bit_index++) begin
       if (steps[bit_index])
         step_width = 4'(bit_index + 1);
     end
-    shift_sum = {1'b0, step_width} + {3'd0, descriptor.size};
-    if (shift_sum >= 5'd10)
-      descriptor.shift = 4'(2 * shift_sum - 5'd19);
+    if (step_width >= 4'd7)
+      descriptor.shift = 4'(2 * step_width - 4'd12);
   end
 
   // Frame start: drain the walks and open the update window
