@@ -359,11 +359,14 @@ Architecture
 A lane takes a new block while its descriptor queue has a free entry and
 its coefficient ring has a free row. The block's rows are then written as
 rows come free, and the distributor holds ``coef_ready`` low while the
-lane waits for one. The traceback frees each ring row as soon as it has
-reread it, and frees the block's survivor rows and descriptor entry when
-its last result enters the result buffer. Waiting for room for the whole
-block instead would cost a tenth of the throughput, because a lane would
-then idle while it drains towards the 1,024 free words of a 32x32 block.
+lane waits for one. The traceback frees each coefficient ring row and each
+survivor row as soon as it has reread it, and frees the block's descriptor
+entry when its last result enters the result buffer. A walk starts only
+when the survivor ring has room for the whole block, so the walk never
+stalls. Waiting for room for the whole block in the coefficient ring would
+cost a fifth of the throughput, because a lane would then idle while it
+drains towards the 1,024 free words of a 32x32 block, and freeing the
+survivor rows only at the end of each traceback costs a tenth.
 The result buffer must be deeper than the traceback pipeline by the
 credit return, or the traceback stalls on its own buffer.
 
@@ -372,7 +375,7 @@ The descriptor queue depth D is set by the cycle model
 one 32x32 block followed by 64 4x4 blocks, and is 64. The sequence sets
 it: while the 32x32 block holds the head of the result order, the small
 blocks behind it stay queued, and the two queues must together hold most
-of them. With D = 64 the model gives 0.860 steps per lane per cycle on the
+of them. With D = 64 the model gives 0.937 steps per lane per cycle on the
 sustained workload and 0.943 on the sequence (run record Cycle model of
 the lanes).
 

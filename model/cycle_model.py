@@ -103,7 +103,6 @@ def simulate(sizes, lanes, depth, policy=CHOSEN_POLICY):
                     lane.ring -= 8
                 if last:
                     lane.held -= 1
-                    lane.survivors -= sizes[block]
                     if not by_row:
                         lane.ring -= sizes[block]
 
@@ -116,6 +115,8 @@ def simulate(sizes, lanes, depth, policy=CHOSEN_POLICY):
                     lane.trace_left = sizes[block] // 2
             if lane.trace_block is not None and len(lane.buffer) + len(lane.pipe) < RESULT_BUFFER:
                 lane.trace_left -= 1
+                if (sizes[lane.trace_block] // 2 - lane.trace_left) % 8 == 0:
+                    lane.survivors -= 16
                 lane.pipe.append((cycle + TRACEBACK_PIPELINE, lane.trace_block,
                                   lane.trace_left == 0, lane.trace_left % 4 == 0))
                 if lane.trace_left == 0:

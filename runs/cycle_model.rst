@@ -59,8 +59,10 @@ policies:
 * ``block``: a lane can take a block only when its ring has room for the
   whole block, and the room is freed when the block's traceback ends.
 
-Survivor rows and descriptor entries are freed when the block's last result
-enters the result buffer, under both policies.
+Under both policies each survivor row is freed as soon as the traceback
+has reread it, and the descriptor entry when the block's last result enters
+the result buffer. A walk still starts only when the survivor ring has room
+for the whole block.
 
 Workloads
 ---------
@@ -98,29 +100,29 @@ Policy ``row``, whole run / steady state:
      - LANES = 3
    * - sustained
      - 8
-     - 0.865 / 0.866
-     - 0.672 / 0.673
-     - 0.489 / 0.488
+     - 0.915 / 0.916
+     - 0.716 / 0.718
+     - 0.503 / 0.501
    * - sustained
      - 16
-     - 0.934 / 0.934
-     - 0.819 / 0.820
-     - 0.484 / 0.482
+     - 0.997 / 0.997
+     - 0.888 / 0.890
+     - 0.500 / 0.498
    * - sustained
      - 32
-     - 0.937 / 0.937
-     - 0.859 / 0.859
-     - 0.473 / 0.471
+     - 0.999 / 1.000
+     - 0.938 / 0.938
+     - 0.496 / 0.493
    * - sustained
      - 48
+     - 0.999 / 1.000
      - 0.937 / 0.937
-     - 0.860 / 0.860
-     - 0.470 / 0.469
+     - 0.495 / 0.493
    * - sustained
      - 64
+     - 0.999 / 1.000
      - 0.937 / 0.937
-     - 0.860 / 0.860
-     - 0.470 / 0.469
+     - 0.495 / 0.493
    * - 32x32 + 64 4x4
      - 8
      - 0.707 / 0.708
@@ -135,17 +137,17 @@ Policy ``row``, whole run / steady state:
      - 32
      - 0.877 / 0.880
      - 0.493 / 0.497
-     - 0.416 / 0.429
+     - 0.423 / 0.436
    * - 32x32 + 64 4x4
      - 48
      - 0.926 / 0.932
-     - 0.768 / 0.793
-     - 0.415 / 0.431
+     - 0.826 / 0.856
+     - 0.441 / 0.454
    * - 32x32 + 64 4x4
      - 64
      - 0.981 / 0.989
      - 0.943 / 0.989
-     - 0.389 / 0.396
+     - 0.387 / 0.394
    * - 4x4
      - 8 to 64
      - 1.000 / 1.000
@@ -177,31 +179,36 @@ Policy ``block`` with two lanes, whole run / steady state:
      - 0.929 / 0.989
 
 With two lanes and D = 64, the sustained workload drawn from seeds 2 to 5
-gives 0.856, 0.868, 0.854 and 0.852 under policy ``row`` and 0.749 to 0.757
+gives 0.937, 0.942, 0.933 and 0.933 under policy ``row`` and 0.749 to 0.757
 under policy ``block``.
 
 Chosen depth
 ------------
 
 D = 64 with policy ``row`` is chosen. It is the smallest depth at which both
-the sustained workload (0.860) and the 32x32 + 64 4x4 sequence (0.943 whole
+the sustained workload (0.937) and the 32x32 + 64 4x4 sequence (0.943 whole
 run, 0.989 steady state) reach 0.85 with two lanes. The sequence sets D.
 While the 32x32 block holds the head of the result order, every 4x4 block
 behind it stays queued, so the two queues must together hold most of the
 64 small blocks. At D = 48 the queues fill while the 32x32 block holds the
-head, and the bus takes a beat in only 79% of the cycles. The ``--check``
-run at D = 64 passes, and the same check at D = 32 fails with 0.493 on the
-sequence.
+head. The ``--check`` run at D = 64 passes, and the same check at D = 32
+fails with 0.493 on the sequence.
 
 The sustained workload sets the policy. Under policy ``block`` it stays at
 0.746 for every D because the distributor waits for a ring with 1,024 free
 words before it takes a 32x32 block, while the lane walks its last blocks
 and then idles. The RTL must therefore take a block into a ring that is not
 yet empty enough for all of it, and free rows as the traceback passes them.
-The margin is small even then (0.852 to 0.868 over five seeds of 10,000
-blocks). Runs of 2,000 blocks gave 0.841 to 0.862 over six seeds, three of
-them below 0.85, so the testbench needs a long run or a seed that is known
-to be typical.
+
+The survivor ring was the next limit. With survivor rows freed only when
+the block's last result enters the result buffer, the sustained workload
+gave 0.860 (0.852 to 0.868 over five seeds), and short runs of 2,000 blocks
+fell below 0.85 for three seeds of six. The survivor ring then holds whole
+blocks whose results wait for the other lane, and a 32x32 walk waits for
+1,024 free steps. Freeing each survivor row as the traceback rereads it
+raised the figure to 0.937. Runs of 300 blocks, the length of the
+testbench's workload, gave 0.870 to 0.905 over the whole run for seeds 1
+to 8.
 
 The result buffer must be deeper than the traceback pipeline. In a run of
 the sustained workload with a 4-beat buffer behind the 4-cycle pipeline,
