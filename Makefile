@@ -1,0 +1,90 @@
+# rdoq block
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+FLOW_DIR ?= build/flow
+THREADS ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_NAMES MACRO_LEF MACRO_LIB SLOW_LIB_FILES FAST_LIB_FILES
+export DONT_USE_CELLS TIE_CELLS SDC_FILE RTL_FILES THREADS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
+export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
+export SYNTH_DIR := $(FLOW_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+export RESULTS_DIR := $(FLOW_DIR)/results
+export REPORTS_DIR := $(FLOW_DIR)/reports
+export FLOW_HOOKS := $(PNR_HOOKS)
+LOGS_DIR := $(FLOW_DIR)/logs
+
+FLOW_SCRIPTS := flow/lib.tcl $(SDC_FILE)
+
+.PHONY: synth floorplan place cts route finish clean-flow pnr-script check-floorplan test-check-floorplan equiv early
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files in design.json"; exit 1; }
+	@mkdir -p $(LOGS_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS_DIR)/1_synth.log
+
+# layout stages
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+finish: $(RESULTS_DIR)/6_final.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/finish.tcl $(FLOW_SCRIPTS)
+
+$(RESULTS_DIR)/%.odb:
+	@mkdir -p $(LOGS_DIR) $(RESULTS_DIR)
+	$(PNR) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS_DIR)/$*.log
+
+# equivalence of the placed netlist with the RTL
+equiv: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(LOGS_DIR)
+	$(EQUIV_JOB) $(RESULTS_DIR)/3_place.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv 2>&1 | tee $(LOGS_DIR)/equiv.log
+
+# early sign-off of the constraints and taps on the placed layout
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
+
+# floorplan and scan targets
+check-floorplan: $(RESULTS_DIR)/3_place.odb
+	CHECK_DESIGN=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS_DIR)/check_floorplan.log
+
+# each bad case must fail the check
+test-check-floorplan: $(RESULTS_DIR)/3_place.odb
+	@for case in tests/cases/floorplan/*.tcl; do \
+	    echo "case $$case"; \
+	    log=$(LOGS_DIR)/check_$$(basename $$case .tcl).log; \
+	    if CHECK_DESIGN=$< CHECK_DAMAGE=$$case $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "  not caught"; exit 1; \
+	    elif ! grep -q "^check_floorplan: .* faults" $$log; then \
+	        echo "  the check stopped before judging (see $$log)"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $$log | sed 's/^/  /'; \
+	done
+	@echo "every bad case was caught"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+
+# run a script of one's own in the layout tool with the flow's settings
+pnr-script:
+	@test -n "$(SCRIPT)" || { echo "pnr-script: give SCRIPT=file.tcl"; exit 1; }
+	$(PNR) $(SCRIPT)

@@ -1,0 +1,59 @@
+# rdoq block settings
+
+DESIGN_NAME := rdoq
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+# kit views
+# LVT is the base threshold and SLVT is allowed on late paths.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_NAMES := fakeram7_256x256 fakeram_256x64
+MACRO_LEF := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIB := $(foreach macro,$(MACRO_NAMES),$(NLDM)/$(macro).lib)
+kit_libs = $(foreach vt,$(2),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
+             $(NLDM)/asap7sc7p5t_$(group)))
+SLOW_LIB_FILES := $(call kit_libs,SS,LVT SLVT)
+FAST_LIB_FILES := $(call kit_libs,FF,LVT SLVT)
+
+# cells kept out of the netlist
+# DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+TIE_CELLS := TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H
+
+# synthesis
+SDC_FILE := constraints/rdoq.sdc
+
+# floorplan
+# The core is a 2:1 rectangle at 53% utilization of cells and macros. The
+# margin and the macro grid are multiples of both the row height and the M4
+# pitch, so that macro pins land on tracks.
+CORE_UTILIZATION := 53
+CORE_ASPECT := 0.5
+CORE_MARGIN := 2.16
+MACRO_GRID := 2.16
+MACRO_HALO := 2
+COST_CHANNEL := 24
+COEFFICIENT_CHANNEL := 12
+CENTRE_COLUMN := 20
+SURVIVOR_CHANNEL := 12
+SURVIVOR_OFFSET := 10.8
+PIN_LAYER := M5
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# placement
+# Layout may resize scan flops but never brings back plain ones.
+PLACE_DENSITY := 0.5
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+
+# scan
+# Chains are ordered in bands of eight rows.
+SCAN_FLOP := SDFHx1_ASAP7_75t_L
+SCAN_CHAINS := 8
+SCAN_BAND := 2.16
+ASYNC_INPUTS := rst_n presetn
