@@ -86,6 +86,7 @@ module rdoq_distributor
   logic [LANES-1:0]      row_free;
   logic [LANES-1:0]      queue_free;
   logic                  row_start;
+  logic                  output_row_free;
   logic                  row_allowed;
   logic [LANES-1:0][LANES-1:0] fewer_steps;
   logic [LANES-1:0]      eligible;
@@ -212,7 +213,16 @@ module rdoq_distributor
 
   // Pad, pass on, or start a block; each row of four beats waits for a free ring row
   assign row_start = output_remaining[1:0] == 2'd0;
-  assign row_allowed = !row_start || row_free[output_lane];
+
+  always_comb begin
+    output_row_free = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (output_lane == LANE_BITS'(lane))
+        output_row_free = row_free[lane];
+    end
+  end
+
+  assign row_allowed = !row_start || output_row_free;
   assign pad = head_valid && !expect_first && head_start && row_allowed;
   assign send_next = head_valid && !expect_first && !head_start && row_allowed;
   assign send_first = head_valid && expect_first && (!head_frame || frame_granted) && |preferred && order_free;

@@ -49,6 +49,14 @@ module rdoq_fifo #(
   end
 
   assign head_valid = count != '0;
-  assign head_data = entries[read_pointer];
+
+  // Select by comparison, because DEPTH need not be a power of two
+  always_comb begin
+    head_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_pointer == POINTER_BITS'(index))
+        head_data = entries[index];
+    end
+  end
 
 endmodule

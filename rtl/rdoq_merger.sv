@@ -28,7 +28,8 @@ module rdoq_merger #(
   logic [LANE_BITS-1:0] next_lane;
   logic                 order_full;
   logic                 current_valid;
-  logic [LANE_BITS-1:0] current_lane;
+  logic [LANES-1:0]     current_lane;
+  logic [95:0]          current_data;
   logic                 take;
   logic                 block_done;
   logic                 load;
@@ -53,8 +54,8 @@ module rdoq_merger #(
 
   // The current block's lane is a register and the FIFO head is the next block's,
   // so the last beat of one block and the first of the next go in consecutive cycles.
-  assign take = current_valid && result_valid[current_lane] && buffer_ready;
-  assign block_done = take && result_last[current_lane];
+  assign take = current_valid && |(result_valid & current_lane) && buffer_ready;
+  assign block_done = take && |(result_last & current_lane);
   assign load = next_valid && (!current_valid || block_done);
 
   always_ff @(posedge clk) begin
@@ -67,14 +68,19 @@ module rdoq_merger #(
     end
   end
 
+  // Keep the current lane one-hot
   always_ff @(posedge clk) begin
     if (load)
-      current_lane <= next_lane;
+      current_lane <= LANES'(1) << next_lane;
   end
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      result_ready[lane] = current_valid && current_lane == LANE_BITS'(lane) && buffer_ready;
+    current_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_ready[lane] = current_valid && current_lane[lane] && buffer_ready;
+      if (current_lane[lane])
+        current_data = current_data | result_data[lane];
+    end
   end
 
   rdoq_skid_buffer #(
@@ -84,7 +90,7 @@ module rdoq_merger #(
     .rst(rst),
     .in_valid(take),
     .in_ready(buffer_ready),
-    .in_data(result_data[current_lane]),
+    .in_data(current_data),
     .out_valid(buffer_valid),
     .out_ready(res_ready),
     .out_data(res_data)

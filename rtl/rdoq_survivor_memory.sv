@@ -27,6 +27,7 @@ module rdoq_survivor_memory #(
   logic                 grant_read;
   logic [LANE_BITS-1:0] grant_lane;
   logic [7:0]           grant_address;
+  logic [63:0]          grant_data;
 
   logic                 sram_enable;
   logic                 sram_write;
@@ -69,9 +70,12 @@ module rdoq_survivor_memory #(
   // Each lane owns a ring of SURV_ROWS rows
   always_comb begin
     grant_address = '0;
+    grant_data = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (grant_lane == LANE_BITS'(lane))
+      if (grant_lane == LANE_BITS'(lane)) begin
         grant_address = 8'(lane * SURV_ROWS) + {1'b0, grant_write ? write_row[lane] : read_row[lane]};
+        grant_data = write_data[lane];
+      end
     end
   end
 
@@ -89,7 +93,7 @@ module rdoq_survivor_memory #(
       sram_address <= grant_address;
     end
     if (grant_write)
-      sram_write_data <= write_data[grant_lane];
+      sram_write_data <= grant_data;
   end
 
   rdoq_sram_256x64 u_sram (
