@@ -187,7 +187,9 @@ module rdoq_lane
     .read_data  (cost_data_b)
   );
 
-  rdoq_branch_metric u_branch_metric (
+  rdoq_branch_metric #(
+    .SURV_ROWS (SURV_ROWS)
+  ) u_branch_metric (
     .clk          (clk),
     .rst          (rst),
     .walk         (walk),

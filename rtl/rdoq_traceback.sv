@@ -1,6 +1,7 @@
 // rdoq traceback
 module rdoq_traceback
   import rdoq_pkg::OPTION_END;
+  import rdoq_pkg::RESULT_BITS;
 #(
   parameter int SURV_ROWS    = 128,
   parameter int RESULT_DEPTH = 4
@@ -137,6 +138,8 @@ module rdoq_traceback
   logic [25:0]      dequantized_odd;
   logic [26:0]      signed_even;
   logic [26:0]      signed_odd;
+  logic [RESULT_BITS-1:0] result_even;
+  logic [RESULT_BITS-1:0] result_odd;
 
   // Request the coefficient rows of each walked block in ring order. Three
   // entries cover the wait behind a row write and two walk reads.
@@ -313,8 +316,9 @@ module rdoq_traceback
 
   assign result_write = product_valid;
   assign result_last = product_last;
-  assign result_data = {3'b000, product_last, product_coded_odd, signed_odd, product_level_odd,
-                        3'b000, 1'b0, product_coded_even, signed_even, product_level_even};
+  assign result_even = {3'b000, 1'b0, product_coded_even, signed_even, product_level_even};
+  assign result_odd = {3'b000, product_last, product_coded_odd, signed_odd, product_level_odd};
+  assign result_data = {result_odd, result_even};
   assign busy = select_valid | product_valid;
 
   // check the room kept for results
