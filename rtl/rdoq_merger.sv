@@ -33,6 +33,7 @@ module rdoq_merger #(
   logic                 take;
   logic                 block_done;
   logic                 load;
+  logic                 pop;
   logic                 buffer_ready;
   logic                 buffer_valid;
 
@@ -44,7 +45,7 @@ module rdoq_merger #(
     .rst(rst),
     .push(order_push),
     .push_data(order_lane),
-    .pop(load),
+    .pop(pop),
     .head_valid(next_valid),
     .head_data(next_lane),
     .full(order_full)
@@ -56,7 +57,17 @@ module rdoq_merger #(
   // so the last beat of one block and the first of the next go in consecutive cycles.
   assign take = current_valid && |(result_valid & current_lane) && buffer_ready;
   assign block_done = take && |(result_last & current_lane);
-  assign load = next_valid && (!current_valid || block_done);
+  assign load = next_valid && (!current_valid || block_done) && !pop;
+
+  // Pop the FIFO in the cycle after its head is loaded, to keep the take off the
+  // FIFO counters. A block has at least eight beats, so holding off a load in
+  // that cycle never costs a beat.
+  always_ff @(posedge clk) begin
+    if (rst)
+      pop <= 1'b0;
+    else
+      pop <= load;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -40,31 +40,26 @@ module rdoq_survivor_memory #(
   logic                 read_out;
   logic [LANE_BITS-1:0] read_out_lane;
 
-  // Writes before reads, lower lane first within each kind
+  // Writes before reads, lower lane first within each kind. A stream's ready depends
+  // only on the streams ahead of it, so it can be high while the stream is idle.
   always_comb begin
     grant_write = 1'b0;
     grant_read = 1'b0;
     grant_lane = '0;
-    write_ready = '0;
-    read_ready = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (read_valid[lane]) begin
-        grant_read = 1'b1;
-        grant_lane = LANE_BITS'(lane);
-      end
-    end
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (write_valid[lane]) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_ready[lane] = !grant_write;
+      if (write_valid[lane] && !grant_write) begin
         grant_write = 1'b1;
         grant_lane = LANE_BITS'(lane);
       end
     end
-    if (grant_write)
-      grant_read = 1'b0;
-    if (grant_write)
-      write_ready[grant_lane] = 1'b1;
-    if (grant_read)
-      read_ready[grant_lane] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_ready[lane] = !grant_write && !grant_read;
+      if (read_valid[lane] && !grant_write && !grant_read) begin
+        grant_read = 1'b1;
+        grant_lane = LANE_BITS'(lane);
+      end
+    end
   end
 
   // Each lane owns a ring of SURV_ROWS rows
