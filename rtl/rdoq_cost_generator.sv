@@ -112,12 +112,10 @@ module rdoq_cost_generator (
       step <= 3'd0;
       lookup_valid <= 1'b0;
       log_valid <= 1'b0;
-      cost_write <= 1'b0;
       word_done <= 1'b0;
     end else begin
       lookup_valid <= state == CONVERT;
       log_valid <= lookup_valid;
-      cost_write <= 1'b0;
       word_done <= 1'b0;
       case (state)
         IDLE: begin
@@ -132,12 +130,10 @@ module rdoq_cost_generator (
         end
         DRAIN: begin
           if (!lookup_valid && !log_valid) begin
-            if (phase == 2'd2 && context_index != 3'd0) begin
+            if (phase == 2'd2 && context_index != 3'd0)
               state <= WRITE;
-              cost_write <= 1'b1;
-            end else begin
+            else
               state <= FINISH;
-            end
           end
         end
         WRITE: begin
@@ -215,6 +211,8 @@ module rdoq_cost_generator (
       end
     end
   end
+
+  assign cost_write = state == WRITE;
 
   // Row: lower context in slot 0, this context in slot 1
   always_comb begin

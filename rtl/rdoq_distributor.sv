@@ -73,7 +73,6 @@ module rdoq_distributor
 
   logic [8:0]            output_remaining;
   logic                  expect_first;
-  logic [LANE_BITS-1:0]  output_lane;
   logic                  head_start;
   logic                  head_frame;
   logic [1:0]            head_size;
@@ -217,7 +216,7 @@ module rdoq_distributor
   always_comb begin
     output_row_free = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (output_lane == LANE_BITS'(lane))
+      if (order_lane == LANE_BITS'(lane))
         output_row_free = row_free[lane];
     end
   end
@@ -228,7 +227,7 @@ module rdoq_distributor
   assign send_first = head_valid && expect_first && (!head_frame || frame_granted) && |preferred && order_free;
   assign pop = send_next || send_first;
   assign emit = pad || pop;
-  assign target_lane = send_first ? chosen_lane : output_lane;
+  assign target_lane = send_first ? chosen_lane : order_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -257,7 +256,6 @@ module rdoq_distributor
       beat_first <= send_first;
     end
     if (send_first) begin
-      output_lane <= chosen_lane;
       order_lane <= chosen_lane;
       beat_descriptor <= descriptor;
     end
