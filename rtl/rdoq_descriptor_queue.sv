@@ -34,7 +34,8 @@ module rdoq_descriptor_queue
   output logic [1:0]  trace_size,
   output logic [10:0] trace_dc_step,
   output logic [10:0] trace_ac_step,
-  input  logic        trace_release
+  input  logic        trace_release,
+  input  logic        entry_release
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -66,6 +67,12 @@ module rdoq_descriptor_queue
   count_t coef_waiting;
   count_t survivor_waiting;
 
+  index_t walk_take_next;
+  index_t walk_next_index;
+  index_t coef_next;
+  index_t survivor_next;
+  index_t trace_next;
+
   logic [11:0] steps_in;
   logic [11:0] steps_out;
 
@@ -77,6 +84,12 @@ module rdoq_descriptor_queue
   end
 
   // advance a cursor for each reader, all in block order
+  assign walk_take_next = walk_take ? next_index(walk_take_index) : walk_take_index;
+  assign walk_next_index = walk_next ? next_index(walk_index) : walk_index;
+  assign coef_next = coef_take ? next_index(coef_index) : coef_index;
+  assign survivor_next = survivor_take ? next_index(survivor_index) : survivor_index;
+  assign trace_next = trace_release ? next_index(trace_index) : trace_index;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       push_index <= '0;
@@ -89,22 +102,25 @@ module rdoq_descriptor_queue
       if (push) begin
         push_index <= next_index(push_index);
       end
-      if (walk_take) begin
-        walk_take_index <= next_index(walk_take_index);
-      end
-      if (walk_next) begin
-        walk_index <= next_index(walk_index);
-      end
-      if (coef_take) begin
-        coef_index <= next_index(coef_index);
-      end
-      if (survivor_take) begin
-        survivor_index <= next_index(survivor_index);
-      end
-      if (trace_release) begin
-        trace_index <= next_index(trace_index);
-      end
+      walk_take_index <= walk_take_next;
+      walk_index <= walk_next_index;
+      coef_index <= coef_next;
+      survivor_index <= survivor_next;
+      trace_index <= trace_next;
     end
+  end
+
+  // Read each cursor's entry into a register in every cycle. A reader
+  // uses an entry only many cycles after its block's first beat, so the
+  // copy is never older than the entry.
+  always_ff @(posedge clk) begin
+    walk_size <= entries[walk_take_next].size;
+    walk_descriptor <= entries[walk_next_index];
+    coef_size <= entries[coef_next].size;
+    survivor_size <= entries[survivor_next].size;
+    trace_size <= entries[trace_next].size;
+    trace_dc_step <= entries[trace_next].dc_step;
+    trace_ac_step <= entries[trace_next].ac_step;
   end
 
   // count blocks at each stage
@@ -116,7 +132,7 @@ module rdoq_descriptor_queue
       coef_waiting <= '0;
       survivor_waiting <= '0;
     end else begin
-      held <= held + count_t'(push) - count_t'(trace_release);
+      held <= held + count_t'(push) - count_t'(entry_release);
       arrived <= arrived + count_t'(block_arrived) - count_t'(walk_take);
       unwalked <= unwalked + count_t'(push) - count_t'(block_done);
       coef_waiting <= coef_waiting + count_t'(block_done) - count_t'(coef_take);
@@ -141,16 +157,7 @@ module rdoq_descriptor_queue
   assign walk_idle = unwalked == '0;
 
   assign walk_ready = arrived != '0;
-  assign walk_size = entries[walk_take_index].size;
-  assign walk_descriptor = entries[walk_index];
-
   assign coef_ready = coef_waiting != '0;
-  assign coef_size = entries[coef_index].size;
   assign survivor_ready = survivor_waiting != '0;
-  assign survivor_size = entries[survivor_index].size;
-
-  assign trace_size = entries[trace_index].size;
-  assign trace_dc_step = entries[trace_index].dc_step;
-  assign trace_ac_step = entries[trace_index].ac_step;
 
 endmodule

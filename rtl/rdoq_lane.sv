@@ -66,6 +66,8 @@ module rdoq_lane
   logic [10:0] trace_dc_step;
   logic [10:0] trace_ac_step;
   logic        trace_release;
+  logic        rows_release;
+  logic [1:0]  rows_release_size;
 
   // coefficient port
   logic         walk_read_valid;
@@ -122,7 +124,8 @@ module rdoq_lane
     .trace_size      (trace_size),
     .trace_dc_step   (trace_dc_step),
     .trace_ac_step   (trace_ac_step),
-    .trace_release   (trace_release)
+    .trace_release   (trace_release),
+    .entry_release   (rows_release)
   );
 
   rdoq_coef_buffer u_coef_buffer (
@@ -134,8 +137,8 @@ module rdoq_lane
     .beat_size        (beat_descriptor.size),
     .block_arrived    (block_arrived),
     .ring_free_rows   (ring_free_rows),
-    .release_rows     (trace_release),
-    .release_size     (trace_size),
+    .release_rows     (rows_release),
+    .release_size     (rows_release_size),
     .walk_read_valid  (walk_read_valid),
     .walk_read_row    (walk_read_row),
     .walk_read_ready  (walk_read_ready),
@@ -157,8 +160,8 @@ module rdoq_lane
     .block_take            (walk_take),
     .descriptor            (walk_descriptor),
     .block_next            (walk_next),
-    .survivor_release      (trace_release),
-    .survivor_release_size (trace_size),
+    .survivor_release      (rows_release),
+    .survivor_release_size (rows_release_size),
     .read_valid            (walk_read_valid),
     .read_row              (walk_read_row),
     .read_ready            (walk_read_ready),
@@ -235,6 +238,8 @@ module rdoq_lane
     .dc_step              (trace_dc_step),
     .ac_step              (trace_ac_step),
     .block_release        (trace_release),
+    .rows_release         (rows_release),
+    .rows_release_size    (rows_release_size),
     .coef_read_valid      (trace_read_valid),
     .coef_read_row        (trace_read_row),
     .coef_read_ready      (trace_read_ready),

@@ -20,6 +20,8 @@ module rdoq_traceback
   input  logic [10:0]  dc_step,
   input  logic [10:0]  ac_step,
   output logic         block_release,
+  output logic         rows_release,
+  output logic [1:0]   rows_release_size,
 
   // coefficient rows, levels only
   output logic         coef_read_valid,
@@ -49,14 +51,58 @@ module rdoq_traceback
     return (index == 2'(ENTRIES - 1)) ? 2'd0 : index + 2'd1;
   endfunction
 
-  function automatic logic [14:0] magnitude(logic [15:0] level);
-    logic [15:0] clamped;
-    clamped = (level == 16'h8000) ? 16'h8001 : level;
-    return 15'(clamped[15] ? -clamped : clamped);
+  // The inverse of a negative level is its magnitude less one, and -32768
+  // is read as -32767. The sums are formed side by side to keep the
+  // magnitude off the end of the survivor chain.
+  function automatic logic [14:0] candidate(logic [15:0] level, logic state);
+    logic        minimum;
+    logic [14:0] inverse;
+    logic [14:0] positive_lower;
+    logic [14:0] negative_lower;
+    logic [14:0] negative_magnitude;
+    minimum = level == 16'h8000;
+    inverse = ~level[14:0];
+    positive_lower = level[14:0] - 15'(level != 16'd0);
+    negative_lower = inverse - 15'(minimum);
+    negative_magnitude = inverse + {14'd0, ~minimum};
+    if (level[15]) begin
+      return state ? negative_lower : negative_magnitude;
+    end
+    return state ? positive_lower : level[14:0];
   endfunction
 
-  function automatic logic [14:0] candidate(logic [14:0] absolute, logic state);
-    return (state & (absolute != 15'd0)) ? absolute - 15'd1 : absolute;
+  // pick an entry by comparison, so no index passes the end of the array
+  function automatic logic [63:0] entry_row(logic [63:0] entries [ENTRIES], logic [1:0] index);
+    logic [63:0] row;
+    row = entries[0];
+    for (int entry = 1; entry < ENTRIES; entry++) begin
+      if (index == 2'(entry)) begin
+        row = entries[entry];
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic logic [3:0] first_nibble(logic [63:0] entries [ENTRIES], logic [1:0] index);
+    logic [3:0] nibble;
+    nibble = entries[0][3:0];
+    for (int entry = 1; entry < ENTRIES; entry++) begin
+      if (index == 2'(entry)) begin
+        nibble = entries[entry][3:0];
+      end
+    end
+    return nibble;
+  endfunction
+
+  function automatic logic [7:0][15:0] entry_levels(logic [7:0][15:0] entries [ENTRIES], logic [1:0] index);
+    logic [7:0][15:0] row;
+    row = entries[0];
+    for (int entry = 1; entry < ENTRIES; entry++) begin
+      if (index == 2'(entry)) begin
+        row = entries[entry];
+      end
+    end
+    return row;
   endfunction
 
   function automatic logic [1:0] option(logic [3:0] nibble, logic state);
@@ -91,6 +137,9 @@ module rdoq_traceback
   logic             fire;
   logic             coef_done;
   logic             survivor_done;
+  logic [63:0]      survivor_row;
+  logic [3:0]       survivor_ahead;
+  logic [7:0][15:0] coef_row;
   logic [16:0][3:0] nibbles;
   logic [3:0]       nibble_even;
   logic [3:0]       nibble_odd;
@@ -198,6 +247,22 @@ module rdoq_traceback
   assign survivor_done = fire & (pair[2:0] == 3'd7);
   assign block_release = fire & pair_last;
 
+  // Give back the block's rows a cycle after its last pair, away from the
+  // path through the queue's read of the size.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_release <= 1'b0;
+    end else begin
+      rows_release <= block_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_release) begin
+      rows_release_size <= size;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       coef_reserved <= '0;
@@ -229,7 +294,9 @@ module rdoq_traceback
   end
 
   // follow the survivors through the pair
-  assign nibbles = {survivor_entries[next_entry(survivor_read_index)][3:0], survivor_entries[survivor_read_index]};
+  assign survivor_row = entry_row(survivor_entries, survivor_read_index);
+  assign survivor_ahead = first_nibble(survivor_entries, next_entry(survivor_read_index));
+  assign nibbles = {survivor_ahead, survivor_row};
   assign nibble_even = nibbles[{1'b0, pair[2:0], 1'b0}];
   assign nibble_odd = nibbles[{1'b0, pair[2:0], 1'b1}];
   assign nibble_ahead = nibbles[5'({pair[2:0], 1'b0}) + 5'd2];
@@ -256,10 +323,11 @@ module rdoq_traceback
   end
 
   // choose the magnitudes, zero from the end of block on
-  assign level_even = coef_entries[coef_read_index][{pair[1:0], 1'b0}];
-  assign level_odd = coef_entries[coef_read_index][{pair[1:0], 1'b1}];
-  assign chosen_even = alive_even ? candidate(magnitude(level_even), state_even) : 15'd0;
-  assign chosen_odd = alive_odd ? candidate(magnitude(level_odd), state_odd) : 15'd0;
+  assign coef_row = entry_levels(coef_entries, coef_read_index);
+  assign level_even = coef_row[{pair[1:0], 1'b0}];
+  assign level_odd = coef_row[{pair[1:0], 1'b1}];
+  assign chosen_even = alive_even ? candidate(level_even, state_even) : 15'd0;
+  assign chosen_odd = alive_odd ? candidate(level_odd, state_odd) : 15'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

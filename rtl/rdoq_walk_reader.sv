@@ -59,6 +59,7 @@ module rdoq_walk_reader
   logic             in_block;
   logic [9:0]       next_position;
   logic [9:0]       position;
+  logic [2:0]       word_index;
   logic [7:0]       survivor_sum;
   logic [6:0]       survivor_pointer;
 
@@ -111,12 +112,14 @@ module rdoq_walk_reader
     end
   end
 
-  // Words leave from position N-1 down to 0. A new block starts at its top
-  // position, and the low bits of a position pick the word in the row.
+  // Words leave from position N-1 down to 0, and the low bits of a position
+  // pick the word in the row. A block's top position ends in 7 and is never
+  // 0, so the ends of rows and blocks are found without the descriptor.
   assign emit = filled != 2'd0;
   assign position = in_block ? next_position : top_position(descriptor.size);
-  assign entry_done = emit & (position[2:0] == 3'd0);
-  assign block_next = emit & (position == 10'd0);
+  assign word_index = in_block ? next_position[2:0] : 3'd7;
+  assign entry_done = emit & in_block & (next_position[2:0] == 3'd0);
+  assign block_next = emit & in_block & (next_position == 10'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,7 +138,7 @@ module rdoq_walk_reader
       reserved <= reserved + 2'(read_granted) - 2'(entry_done);
       filled <= filled + 2'(data_valid) - 2'(entry_done);
       if (emit) begin
-        in_block <= position != 10'd0;
+        in_block <= ~block_next;
       end
     end
   end
@@ -169,9 +172,9 @@ module rdoq_walk_reader
   always_ff @(posedge clk) begin
     if (emit) begin
       walk_first <= ~in_block;
-      walk_last <= position == 10'd0;
+      walk_last <= block_next;
       walk_position <= position;
-      walk_word <= entries[emit_index][position[2:0]];
+      walk_word <= entries[emit_index][word_index];
     end
     if (emit & ~in_block) begin
       walk_descriptor <= descriptor;
