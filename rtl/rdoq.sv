@@ -40,7 +40,8 @@ module rdoq
   output logic [7:0]   scan_out
 );
 
-  localparam int SURV_ROWS = 256 / LANES;
+  // One lane keeps a 128-row ring, since survivor rows are addressed in 7 bits.
+  localparam int SURV_ROWS = (LANES == 1) ? 128 : 256 / LANES;
   localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   // synchronized resets, active high
