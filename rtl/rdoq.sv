@@ -228,12 +228,24 @@ module rdoq
 
   // Lanes, each behind its own clock gate
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_enable;
+
+    assign lane_enable = busy[lane] || beat_valid[lane] || rst || window_open;
+
     rdoq_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(busy[lane] || beat_valid[lane] || rst || window_open),
+      .enable(lane_enable),
       .test_enable(scan_en),
       .gated_clk(lane_clk[lane])
     );
+
+    // Every handover into the lane must find its clock running, or the
+    // lane would miss a cost row, a survivor row or a result pop.
+    lane_clock_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (cost_write || survivor_read_data_valid[lane]
+       || (survivor_write_valid[lane] && survivor_write_ready[lane])
+       || (survivor_read_valid[lane] && survivor_read_ready[lane])
+       || (result_valid[lane] && result_ready[lane])) |-> lane_enable);
 
     rdoq_lane #(
       .SURV_ROWS(SURV_ROWS),
