@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan of ``rdoq`` was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each finding below has its failing case, its severity, the fix
+that the specification now carries (or the reason for none), and the test
+or run that shows it. Findings R1 to R14 come from the review of the first
+plan, C1 to C3 from a second review of the plan, and P1 to P8 from the
+project's own review of the specification and its first runs.
+
+The test runs named here are runs of the top-level testbench
+(``+test=NAME``), listed in the verification plan. Model checks are cases
+of ``python3 model/rdoq_model.py --selftest`` and
+``python3 model/cycle_model.py --check``.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A 32x32 block goes to lane 0 and 4x4 blocks follow to lane 1, which fills two fixed 64-row survivor halves and idles for about 1,500 cycles (0.35 steps per lane per cycle).
+     - high
+     - Each lane's 128 survivor rows are a ring, N/16 rows a block, and each row is freed as soon as the traceback has reread it.
+     - cycle model on the 32x32 + 64 4x4 sequence (0.943) and the sustained workload (0.937); runs ``ring_wrap`` and ``workload``
+   * - R2
+     - The rings hold up to 128 small blocks a lane, but no unit stores their descriptors until traceback.
+     - high
+     - A descriptor queue of D = 64 blocks a lane, set by the cycle model; the distributor skips a lane whose queue is full.
+     - cycle model (D = 32 fails with 0.493 on the sequence); trial synthesis count; run ``ring_wrap``, which fills a queue
+   * - R3
+     - The cost generator writes while the lanes are idle, when their clock gates are closed, and an idle lane sees no clock edge during reset.
+     - high
+     - The gate's enable is the lane's busy flag, a beat for the lane, the core reset or the open update window.
+     - run ``tables`` (update with both lanes idle, then a block of each size); gate-level runs from random starts; the four-state reset simulation; the assertion ``lane_clock_open`` in the top
+   * - R4
+     - An update requested at beat 100 of a 512-beat block stops ``coef_ready``; the lane never goes idle, the update never starts, and the bus hangs. Back-to-back frames also run frame N+1 on frame N's costs.
+     - high
+     - A frame bit in the descriptor; the distributor holds that block, the walks drain, the window opens, and a closing write resumes. Probability writes outside the window end with ``apb_pslverr``.
+     - run ``update_beats`` (frame-start block after a block at each beat offset, with ``res_ready`` held low, and a late update); the bench's APB watchdog
+   * - R5
+     - Holding a frame's probabilities until the lanes are idle needs about 12,700 flops.
+     - medium
+     - The cost generator converts each context as its third word arrives and keeps only the previous context's costs.
+     - trial synthesis count of the cost generator (1,411 cells); run ``tables``, checked bit for bit through the results
+   * - R6
+     - With ``rst_n`` synchronized only in ``clk``, an APB write during a core reset waits for the whole reset and completes after it.
+     - high
+     - Each reset is synchronized into both domains, and either reset clears both sides of the crossing through its own domain's copies.
+     - runs ``core_reset``, ``apb_reset`` and ``both_resets`` (each reset in each phase of a transfer, then an access in the first cycle after release); sign-off's crossing check
+   * - R7
+     - ``coef_ready`` is still 1 in the first cycle of reset, so a beat offered then is accepted and lost.
+     - high
+     - ``coef_ready`` and ``res_valid`` are gated with the synchronized reset of their domain.
+     - run ``core_reset`` (``rst_n`` in each cycle of a transfer, with the bench's assertion that no handshake completes in reset)
+   * - R8
+     - A start flag at beat 20 of an 8x8 block leaves lane 0 waiting for beats that never come, and the merger waits forever.
+     - medium
+     - The beat count comes from the first descriptor; a misplaced start pads the block, a missing start drops the beat, and both set ``ERROR.FRAME``.
+     - run ``framing`` (start at beats 2, N/4 and N/2-1, a missing start, each unused descriptor code)
+   * - R9
+     - One step's rate term can reach 99.9% of the 26-bit range, and unscaled distortion saturates both states after about 241 steps of a 32x32 block.
+     - medium
+     - Branch metrics are scaled ahead of the loop with the shift d and the multiplier in the same units (finding C2 moved d).
+     - model checks "32x32 at step 1828 unsaturated" and "stress saturates"; run ``saturation`` (bit for bit while saturating); no saturated step in the workload
+   * - R10
+     - Seven macros with a 12 um channel each take 300.2 um of a 300 um core.
+     - high
+     - The survivor SRAM leaves the row for the south band; six macros and their channels fit with halos and a centre column.
+     - floorplan check in CI (macro legality, halos, orientation, pin sides); global-route overflow at the channel mouths
+   * - R11
+     - With ``scan_en`` held at 1, the timer passes no clock edge through the lane gates, so the flow leaves every lane flop untimed in shift, and scan hops fail hold at FF.
+     - high
+     - The flow's constraints leave ``scan_en`` free; only sign-off's modes hold it.
+     - sign-off hold in ``shift`` at FF
+   * - R12
+     - Hold padding on the 1,670 SRAM inputs adds 5,000 to 8,000 buffers outside the estimate.
+     - medium
+     - The SRAM clock pins hang on the register tree, and the buffers are counted before the outline is frozen.
+     - placed and clock-tree cell counts in the run records
+   * - R13
+     - The kit's models OR a write into the old row and give X after a cycle with the chip enable low, so a reused ring row reads back merged levels.
+     - high
+     - The specification states the SRAM behaviour assumed, every read is captured, and the project's own models stand in for both macros.
+     - runs ``ring_wrap`` (every ring wrapped twice, every survivor row reused) and ``tables`` (two different tables)
+   * - R14
+     - In 4x4 traffic the merger changes lane every 8 beats and pays about 4 cycles each time.
+     - medium
+     - A traceback starts when its walk ends and fills a result buffer; the merger reads the order FIFO one block ahead.
+     - run ``small_blocks`` (``res_valid`` never falls at a block change while ``res_ready`` is high)
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - VP9 codes the end-of-block decision only after a non-zero token. Without a continuation cost, a zero at a position with end-of-block probability 8/256 followed by an end of block costs 23 against 80, so the trellis ends a block right after a zero, which VP9 cannot code, and tokens after a zero pay 2.2 bits that are never sent.
+     - high
+     - Each row holds its two contexts' continuation costs in its 16 spare bits. A token after a zero candidate pays its cost less the continuation cost, and no block ends right after a zero.
+     - model checks "no end after a zero" and the exhaustive search over 403 blocks; every bench run compares the RTL bit for bit with the model
+   * - C2
+     - A distortion shift fixed by transform size leaves about 1.25 units for a half-step error at step 8 in a 32x32 block, so rates round to 0 or 1 and levels are chosen at random.
+     - medium
+     - The shift follows the step, ``d = max(0, 2w - 12)``, and the multiplier is given in the shifted units, so distortion is exact up to step 63 and a 16-bit multiplier holds 0.3 step squared a bit at every step.
+     - model checks "32x32 at step 8 unsaturated" and the shift table; run ``sizes`` covers steps from 8 to 1,828
+   * - C3
+     - An APB reset after 100 contexts of an update leaves the generator at context 100; software restarts from context 0, the costs land 100 contexts late, and the closing write is accepted.
+     - high
+     - The ``clk`` copy of ``presetn`` clears the generator's word count and kept costs, and ``CTRL.CLOSE`` is refused until 1,584 words have been written since the window opened or the last APB reset.
+     - run ``apb_reset`` (reset in mid-update, early close refused, restart checked bit for bit)
+
+Findings of the project's own review
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A lane that takes a block only when its ring has room for the whole block idles while it drains towards the 1,024 free words of a 32x32 block: 0.746 on the sustained workload for every D.
+     - high
+     - A lane takes a block with one free ring row; each later row waits for a free row, and the traceback frees rows as it rereads them.
+     - cycle model, policy ``row`` against ``block``
+   * - P2
+     - Survivor rows freed only at the end of each traceback hold whole blocks that wait for the other lane, and a 32x32 walk waits for 1,024 free steps: 0.860, and below 0.85 on short runs.
+     - high
+     - Each survivor row is freed as soon as the traceback has reread it.
+     - cycle model (0.937 after the change); run ``workload``
+   * - P3
+     - With the shift chosen for distortion headroom alone, a 4x4 block at step 400 needs a multiplier above 65,535, so a third of realistic blocks would weigh rate too little.
+     - medium
+     - The shift follows the step alone (finding C2).
+     - model shift table
+   * - P4
+     - A path that codes a ZERO token at the last position ends a block on a zero, which VP9 does not code.
+     - medium
+     - The start metric of a zero candidate at position N-1 is the maximum.
+     - model exhaustive search
+   * - P5
+     - With one lane the survivor ring would be 256 rows, which the 7-bit row addresses cannot reach.
+     - low
+     - One lane keeps a 128-row ring.
+     - trial synthesis at one lane
+   * - P6
+     - The descriptor queue at D = 64 is 43% of a lane's cells, against 3,500 cells planned for the whole coefficient buffer.
+     - medium
+     - Accepted: the sequence of R1 needs the depth. The count corrects the plan's estimate.
+     - trial synthesis record
+   * - P7
+     - A result buffer only as deep as the traceback pipeline stalls the traceback on its own credits (0.746 on the workload in the cycle model).
+     - medium
+     - The traceback starts a pair only when a buffer slot is free for it, and the buffer covers the pipeline and the credit return.
+     - cycle model; run ``small_blocks``
+   * - P8
+     - An APB access that begins just after ``rst_n`` rises can still see the core in reset.
+     - low
+     - The interface document states the outcome: such an access may end with ``apb_pslverr`` for 4 cycles of ``pclk``, and is served from the fifth.
+     - run ``core_reset``
