@@ -11,10 +11,6 @@ module rdoq_coef_buffer (
   output logic         block_arrived,
   output logic [8:0]   ring_free_rows,
 
-  // rows given back after traceback
-  input  logic         release_rows,
-  input  logic [1:0]   release_size,
-
   // walk reads
   input  logic         walk_read_valid,
   input  logic [7:0]   walk_read_row,
@@ -41,8 +37,8 @@ module rdoq_coef_buffer (
   logic             write_pending;
   logic             write_last;
   logic [7:0]       write_row;
-  logic [8:0]       rows_taken;
-  logic [8:0]       rows_given;
+  logic             row_taken;
+  logic             row_given;
   logic             walk_read;
   logic             trace_read;
   logic [7:0]       address;
@@ -84,15 +80,20 @@ module rdoq_coef_buffer (
 
   assign block_arrived = write_pending & write_last;
 
-  // reserve a block's rows at its first beat
-  assign rows_taken = (beat_valid & beat_first) ? block_rows(beat_size) : 9'd0;
-  assign rows_given = release_rows ? block_rows(release_size) : 9'd0;
+  // Take a row at each row start and give it back when the traceback's
+  // read of it returns, the last read of the row. A row taken in cycle t is
+  // counted from cycle t+1 on. The distributor's next row start for this
+  // lane is decided at least three cycles after the beat, from a copy of the
+  // count that is one cycle old, so it would still see a row counted from
+  // cycle t+2 on.
+  assign row_taken = beat_valid & (beat_slot == 2'd0);
+  assign row_given = trace_data_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_free_rows <= 9'd256;
     end else begin
-      ring_free_rows <= ring_free_rows - rows_taken + rows_given;
+      ring_free_rows <= ring_free_rows - 9'(row_taken) + 9'(row_given);
     end
   end
 
@@ -131,9 +132,9 @@ module rdoq_coef_buffer (
     .read_data  (read_data)
   );
 
-  // The distributor starts a block only on a block boundary and with its
-  // rows free.
-  first_beat_on_boundary : assert property (@(posedge clk) disable iff (rst) !(beat_valid & beat_first & (beats_left != 9'd0)));
-  rows_free_at_first_beat : assert property (@(posedge clk) disable iff (rst) !(beat_valid & beat_first & (ring_free_rows < block_rows(beat_size))));
+  // check the distributor's row rule
+  first_beat_on_boundary : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat_valid & beat_first & (beats_left != 9'd0)));
+  row_taken_while_full : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_taken & (ring_free_rows == 9'd0)));
+  row_given_while_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_given & ~row_taken & (ring_free_rows == 9'd256)));
 
 endmodule

@@ -160,4 +160,7 @@ module rdoq_descriptor_queue
   assign coef_ready = coef_waiting != '0;
   assign survivor_ready = survivor_waiting != '0;
 
+  // check the distributor's queue rule
+  push_while_full : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push & ~free));
+
 endmodule

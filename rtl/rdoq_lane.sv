@@ -66,8 +66,7 @@ module rdoq_lane
   logic [10:0] trace_dc_step;
   logic [10:0] trace_ac_step;
   logic        trace_release;
-  logic        rows_release;
-  logic [1:0]  rows_release_size;
+  logic        entry_release;
 
   // coefficient port
   logic         walk_read_valid;
@@ -125,7 +124,7 @@ module rdoq_lane
     .trace_dc_step   (trace_dc_step),
     .trace_ac_step   (trace_ac_step),
     .trace_release   (trace_release),
-    .entry_release   (rows_release)
+    .entry_release   (entry_release)
   );
 
   rdoq_coef_buffer u_coef_buffer (
@@ -137,8 +136,6 @@ module rdoq_lane
     .beat_size        (beat_descriptor.size),
     .block_arrived    (block_arrived),
     .ring_free_rows   (ring_free_rows),
-    .release_rows     (rows_release),
-    .release_size     (rows_release_size),
     .walk_read_valid  (walk_read_valid),
     .walk_read_row    (walk_read_row),
     .walk_read_ready  (walk_read_ready),
@@ -150,6 +147,8 @@ module rdoq_lane
     .read_data        (coef_read_data)
   );
 
+  // The traceback is the only reader of the lane's survivor rows, so each
+  // row that comes back to it is free again.
   rdoq_walk_reader #(
     .SURV_ROWS (SURV_ROWS)
   ) u_walk_reader (
@@ -160,8 +159,7 @@ module rdoq_lane
     .block_take            (walk_take),
     .descriptor            (walk_descriptor),
     .block_next            (walk_next),
-    .survivor_release      (rows_release),
-    .survivor_release_size (rows_release_size),
+    .survivor_release      (survivor_read_data_valid),
     .read_valid            (walk_read_valid),
     .read_row              (walk_read_row),
     .read_ready            (walk_read_ready),
@@ -238,8 +236,6 @@ module rdoq_lane
     .dc_step              (trace_dc_step),
     .ac_step              (trace_ac_step),
     .block_release        (trace_release),
-    .rows_release         (rows_release),
-    .rows_release_size    (rows_release_size),
     .coef_read_valid      (trace_read_valid),
     .coef_read_row        (trace_read_row),
     .coef_read_ready      (trace_read_ready),
@@ -271,6 +267,9 @@ module rdoq_lane
     .ready      (result_ready),
     .count      (result_count)
   );
+
+  // free the descriptor entry as the last result enters the buffer
+  assign entry_release = result_write & result_write_last;
 
   // A block is held from its first beat, through the queue and the
   // traceback stages, until its last result beat has left.

@@ -20,8 +20,6 @@ module rdoq_traceback
   input  logic [10:0]  dc_step,
   input  logic [10:0]  ac_step,
   output logic         block_release,
-  output logic         rows_release,
-  output logic [1:0]   rows_release_size,
 
   // coefficient rows, levels only
   output logic         coef_read_valid,
@@ -247,22 +245,6 @@ module rdoq_traceback
   assign survivor_done = fire & (pair[2:0] == 3'd7);
   assign block_release = fire & pair_last;
 
-  // Give back the block's rows a cycle after its last pair, away from the
-  // path through the queue's read of the size.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rows_release <= 1'b0;
-    end else begin
-      rows_release <= block_release;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (block_release) begin
-      rows_release_size <= size;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       coef_reserved <= '0;
@@ -390,6 +372,6 @@ module rdoq_traceback
   assign busy = select_valid | product_valid;
 
   // check the room kept for results
-  result_room : assert property (@(posedge clk) disable iff (rst) !(result_write & (32'(result_count) >= RESULT_DEPTH)));
+  result_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_write & (32'(result_count) >= RESULT_DEPTH)));
 
 endmodule

@@ -15,9 +15,8 @@ module rdoq_walk_reader
   input  descriptor_t  descriptor,
   output logic         block_next,
 
-  // survivor rows given back after traceback
+  // survivor rows given back as the traceback reads them
   input  logic         survivor_release,
-  input  logic [1:0]   survivor_release_size,
 
   // coefficient rows
   output logic         read_valid,
@@ -46,7 +45,6 @@ module rdoq_walk_reader
   logic             read_granted;
   logic [7:0]       survivor_free;
   logic [7:0]       survivor_taken;
-  logic [7:0]       survivor_given;
 
   logic [7:0][31:0] entries [2];
   logic             fill_index;
@@ -95,13 +93,12 @@ module rdoq_walk_reader
 
   // reserve survivor rows for the walk
   assign survivor_taken = block_take ? survivor_rows(block_size) : 8'd0;
-  assign survivor_given = survivor_release ? survivor_rows(survivor_release_size) : 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       survivor_free <= 8'(SURV_ROWS);
     end else begin
-      survivor_free <= survivor_free - survivor_taken + survivor_given;
+      survivor_free <= survivor_free - survivor_taken + 8'(survivor_release);
     end
   end
 
@@ -192,6 +189,7 @@ module rdoq_walk_reader
 
   // Rows return at most four cycles after their request and a row lasts
   // eight, so a block never pauses once its first word has left.
-  no_gap_in_block : assert property (@(posedge clk) disable iff (rst) !(in_block & ~emit));
+  no_gap_in_block : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(in_block & ~emit));
+  survivor_count_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) survivor_free <= 8'(SURV_ROWS));
 
 endmodule
