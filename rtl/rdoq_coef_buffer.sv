@@ -38,6 +38,7 @@ module rdoq_coef_buffer (
   logic             write_last;
   logic [7:0]       write_row;
   logic             row_taken;
+  logic             row_counted;
   logic             row_given;
   logic             walk_read;
   logic             trace_read;
@@ -81,19 +82,21 @@ module rdoq_coef_buffer (
   assign block_arrived = write_pending & write_last;
 
   // Take a row at each row start and give it back when the traceback's
-  // read of it returns, the last read of the row. A row taken in cycle t is
-  // counted from cycle t+1 on. The distributor's next row start for this
-  // lane is decided at least three cycles after the beat, from a copy of the
-  // count that is one cycle old, so it would still see a row counted from
-  // cycle t+2 on.
+  // read of it returns, the last read of the row. The take passes a register
+  // first, to keep the count off the heavily loaded beat_valid, so a row
+  // taken in cycle t is counted from cycle t+2 on. The distributor decides
+  // the lane's next row start in cycle t+3 at the earliest, from a copy of
+  // the count that is one cycle old, so it sees the row with no cycle spare.
   assign row_taken = beat_valid & (beat_slot == 2'd0);
   assign row_given = trace_data_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      row_counted <= 1'b0;
       ring_free_rows <= 9'd256;
     end else begin
-      ring_free_rows <= ring_free_rows - 9'(row_taken) + 9'(row_given);
+      row_counted <= row_taken;
+      ring_free_rows <= ring_free_rows - 9'(row_counted) + 9'(row_given);
     end
   end
 
@@ -135,6 +138,6 @@ module rdoq_coef_buffer (
   // check the distributor's row rule
   first_beat_on_boundary : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat_valid & beat_first & (beats_left != 9'd0)));
   row_taken_while_full : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_taken & (ring_free_rows == 9'd0)));
-  row_given_while_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_given & ~row_taken & (ring_free_rows == 9'd256)));
+  row_given_while_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_given & ~row_counted & (ring_free_rows == 9'd256)));
 
 endmodule
