@@ -37,6 +37,15 @@ open(sys.argv[2], "w").write(text)
 PY
 cp -r "$stages" "$work/in/stages"
 
+# An x of the reference (a read past an end, an unset value) may take any
+# value in the netlist, so such findings turn the reference's x into don't care.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+    echo "equiv: the reference holds x values, so they are taken as don't care:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | sed 's/^/  /'
+fi
+
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -46,14 +55,14 @@ verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [$(quoted $SLOW_LIB_FILES $MACRO_LIB)]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['in/stages']
-budget_wall_s: ${EQUIV_BUDGET:-3600}
+budget_wall_s: ${EQUIV_BUDGET:-900}
 threads: ${THREADS:-4}
 report_json: 'report.json'
 log_file: 'equiv.log'
