@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_NAMES MACRO_LEF MACRO_LIB SLOW_LIB_FILES FAST_LIB_FILES
 export DONT_USE_CELLS TIE_CELLS SDC_FILE RTL_FILES THREADS
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
 export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -25,7 +25,7 @@ LOGS_DIR := $(FLOW_DIR)/logs
 
 FLOW_SCRIPTS := flow/lib.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan place cts route finish clean-flow pnr-script check-floorplan test-check-floorplan equiv early
+.PHONY: synth floorplan place cts route finish clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -56,6 +56,9 @@ $(RESULTS_DIR)/%.odb:
 equiv: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)
 	$(EQUIV_JOB) $(RESULTS_DIR)/3_place.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv 2>&1 | tee $(LOGS_DIR)/equiv.log
+
+# what a landing must pass after placement
+flow-checks: check-floorplan test-check-floorplan equiv early
 
 # early sign-off of the constraints and taps on the placed layout
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml

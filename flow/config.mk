@@ -26,12 +26,14 @@ TIE_CELLS := TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H
 # synthesis
 SDC_FILE := constraints/rdoq.sdc
 
+
 # floorplan
 # The core is a 2:1 rectangle at 53% utilization of cells and macros. The
 # margin and the macro grid are multiples of both the row height and the M4
 # pitch, so that macro pins land on tracks.
 CORE_UTILIZATION := 53
 CORE_ASPECT := 0.5
+CORE_WIDTH ?=
 CORE_MARGIN := 2.16
 MACRO_GRID := 2.16
 MACRO_HALO := 2

@@ -38,7 +38,11 @@ set site [$plain_flop getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set margin [flow::env CORE_MARGIN]
+# Once the RTL is frozen, CORE_WIDTH fixes the outline.
 set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width [snap $::env(CORE_WIDTH) $site_width]
+}
 set core_height [snap [expr {$core_width * $aspect}] $row_height]
 puts [format "core: %.1f um2 of cells, %.1f um2 of macros, %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
