@@ -1253,8 +1253,8 @@ module rdoq_tb;
           if (segment == 2) ready_policy = 2;
         end
         "tables": begin
-          if (segment == 1) registers = 1'b1;
-          if (segment == 2) ready_policy = 1;
+          registers = segment == 1;
+          if (segment == 1) ready_policy = 1;
         end
         "update_beats": ready_policy = 1;
         "core_reset": begin

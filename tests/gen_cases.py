@@ -227,7 +227,7 @@ def run_backpressure():
     return run
 
 
-# two tables, an update with both lanes idle and a late update
+# two tables, the second loaded with both lanes idle
 def run_tables():
     run = Run("tables", 13)
     run.frame("A")
@@ -236,14 +236,11 @@ def run_tables():
     run.frame("B", size=1, pause=True, wait_idle=True)
     for size in (0, 1, 2, 3, 0, 1, 2, 3):
         run.random(size)
-    run.random(3, pause=True)
-    run.frame("A", update_mode=UPDATE_LATE, expect_pending=True)
-    for size in (3, 2, 1, 0, 0, 1, 2, 3):
-        run.random(size)
     return run
 
 
-# a frame start at every beat of the block before it
+# a frame start at every beat of the block before it, with results held,
+# then a late update behind a 32x32 block
 def run_update_beats():
     run = Run("update_beats", 14)
     run.frame("A")
@@ -251,8 +248,13 @@ def run_update_beats():
     for offset in range(1, 9):
         table = "B" if table == "A" else "A"
         run.random(0).sent = offset
-        run.frame(table, error=ERROR_FRAME if offset < 8 else 0)
+        run.frame(table, update_mode=UPDATE_LATE, error=ERROR_FRAME if offset < 8 else 0)
         run.random(1)
+    table = "B" if table == "A" else "A"
+    run.random(3)
+    run.frame(table, update_mode=UPDATE_LATE, expect_pending=True)
+    for size in (3, 2, 1, 0, 0, 1, 2, 3):
+        run.random(size)
     return run
 
 
