@@ -1,0 +1,277 @@
+Verification plan
+=================
+
+The block is verified at its ports by one self-checking testbench,
+``rdoq_tb`` in ``tb/rdoq_tb.sv``. It was written from the interface
+document and the specification, not from the RTL. Every run sends blocks
+on the coefficient bus, programs cost tables over APB, and compares every
+result beat bit for bit with the reference model, in arrival order. The
+runs differ in what they do around that traffic: back-pressure, table
+updates, resets, framing errors and throughput.
+
+Running the bench
+-----------------
+
+The stimulus and the expected results are case files in ``tests/cases/``,
+written by ``python3 tests/gen_cases.py`` from the reference model with
+fixed seeds. The generator rewrites the same files each time, so a second
+run leaves ``git diff`` empty. Run it again whenever the model changes.
+
+The sign-off command builds the bench in Verilator and runs each entry of
+``design.json`` from the project's root, with ``+period_ns=1.111`` added:
+
+.. code-block:: sh
+
+   signoff run signoff/rdoq.toml --only design,bench
+
+You can also build the bench by hand with ``verilator --binary --timing``
+from the RTL files of ``design.json``, the SRAM models in ``tb/models/``, a
+behavioural model of the kit's clock gate cell and ``tb/rdoq_tb.sv``, then
+run ``rdoq_tb +test=NAME +period_ns=1.111`` from the project's root. Three
+more plusargs help while you debug: ``+trace`` prints every beat and
+result taken, ``+max_failures=N`` lets a run go on after a failure, and
+``+cases=DIR`` reads the case files from another folder.
+
+A run passes when its last line is ``BENCH PASS``. Every check prints
+``BENCH FAIL`` with the time and stops the run. A mismatching result beat
+is printed with its block, beat and both positions decoded. A stuck run
+prints ``STATUS``, ``ERROR`` and ``POSITION`` before it ends.
+
+The testbench
+-------------
+
+Clocks and drive times
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at ``+period_ns`` and ``pclk`` at 10.003 ns, starting 3.1417
+ns in, so the two clocks meet at many phases and never at the same
+instant. The bench's own time step is 100 fs for this reason.
+
+Verilator lets the design see a value that a timed process writes at a
+clock edge at that same edge. The bench therefore drives the coefficient
+bus 0.1 ns after a ``clk`` edge, the APB 1 ns after a ``pclk`` edge, and the
+resets 0.3 ns after a ``clk`` edge. It samples the design's outputs at the
+edges.
+
+Drivers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - driver
+     - behaviour
+   * - coefficient source
+     - Sends the blocks of the case file in order, back to back or with random gaps. In some runs the descriptor of every beat after the first is scrambled (start bit kept at 0), since only the first beat's descriptor is read. At a core reset it gives up the block in progress, keeps its beat offered through the reset, and offers the next block's first beat from the cycle in which ``rst_n`` rises.
+   * - result sink
+     - ``res_ready`` always high, high in three cycles of four at random, in random bursts, or high in one cycle of eight. It can also be held low for a while.
+   * - APB master
+     - One process runs every access, back to back at full speed. An access whose ``apb_pready`` stays low for more than 12 wait states fails the run (16 after an APB reset). The master drops its access when the APB reset reaches it after two ``pclk`` edges, as a master reset by ``presetn`` would.
+   * - resets
+     - Minimum length is 4 ``pclk`` periods (40.012 ns, which also covers 8 ``clk`` cycles); the long variant is 11 periods. Every run starts with both resets asserted together, at the minimum length or longer.
+   * - table update
+     - For every frame-start block: poll ``STATUS`` until ``WINDOW``, check ``POSITION`` is 0, try ``CLOSE`` at positions 0 and 1,583 (refused), write the 1,584 ``PROB`` words, check ``POSITION`` and ``COMPLETE``, write one word too many (refused, ``ERROR.SEQUENCE``), write 0 to ``CTRL`` (no effect), then ``CLOSE``.
+
+Every run programs table A through this procedure before its first block,
+because the cost SRAMs start with unknown contents.
+
+Checks
+~~~~~~
+
+A check on the outputs starts only once a reset has acted, so that runs
+from a random start state judge nothing before reset. "The reset has
+acted" means the third clock edge at which the bench samples the reset
+low, which is when a two-flop synchronizer has asserted it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - rule
+   * - result beats
+     - Each beat taken equals the next expected beat, all 96 bits. A beat with no block outstanding fails, so each block gives exactly N/2 beats.
+   * - blocks lost to a core reset
+     - Beats taken in the two cycles before the reset acts are still compared. The expected stream then restarts at the first block sent after the reset.
+   * - handshakes in reset
+     - ``coef_ready`` and ``res_valid`` are low from the third ``clk`` edge of a core reset until two edges after it ends. ``apb_pready`` is low in the same cycles of an APB reset.
+   * - after a core reset
+     - ``coef_ready`` is high again within 4 cycles after ``rst_n`` rises.
+   * - result bus hold
+     - A beat offered with ``res_ready`` low stays offered with the same data, except at a core reset.
+   * - frame-start hold
+     - No beat of a frame-start block after its first is taken before the ``CLOSE`` write starts.
+   * - APB responses
+     - ``apb_pslverr`` and ``apb_prdata`` at completion, against the expected register state. ``ID`` reads with no wait state.
+   * - APB and core reset
+     - An access waiting for the crossing ends within one cycle after the core reset reaches the ``pclk`` side, and an access that completes while it is there ends with ``apb_pslverr`` (``ID`` excepted).
+   * - access after a reset
+     - An access begun in the first ``pclk`` cycle after a reset ends is checked by the rules of the interface document, section Resets. An access from the fifth cycle on must be served.
+   * - watchdogs
+     - A run fails after 60,000 cycles with no beat, result or APB transfer, or after a limit set from its size.
+
+Registers are compared exactly, except ``STATUS.BUSY`` while blocks are in
+flight and ``STATUS.COMPLETE`` after a window has closed, which the
+interface document leaves open. Reserved bits must read 0.
+
+Case files
+~~~~~~~~~~
+
+Each run has three files, ``NAME.blocks.hex``, ``NAME.words.hex`` (the 64
+bits of words of each beat sent) and ``NAME.results.hex`` (the expected
+result beats), and all runs share ``table_a.hex`` and ``table_b.hex``
+(1,584 ``PROB`` words each). The first line of ``NAME.blocks.hex`` holds
+the counts of blocks, beats and result beats. Each further line is one
+block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 63:0
+     - descriptor of the first beat
+   * - 79:64
+     - beats sent (fewer than N/2 for a block cut short by a misplaced start)
+   * - 95:80
+     - result beats expected (0 for beats with no start)
+   * - 96
+     - beats with no start bit, taken and dropped by the block
+   * - 97
+     - table B for a frame-start block, else table A
+   * - 98
+     - the run's script takes a step before this block
+   * - 99
+     - wait until every result so far has arrived
+   * - 100, 103:101
+     - read ``ERROR`` after the block and expect this value, then clear it
+   * - 104
+     - scramble the descriptor of later beats
+   * - 106:105
+     - gaps before beats: none, one in eight, one in two
+   * - 109:107
+     - update: normal, late with results held, broken by an APB reset, broken by a core reset
+   * - 110
+     - expect ``STATUS.PENDING`` and a busy lane at the first poll
+   * - 112:111, 113, 125:114
+     - reset with this block: none, core, APB or both; long; at this beat
+
+The expected results of a block cut short are those of the block padded
+with zero words, and of a block with an unused code those of its
+effective descriptor.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it does
+     - covers
+   * - ``sizes``
+     - One block of each size alone, blocks at the edges of the word fields (context codes 6 to 15, level -32768, residual limits, all zeros, all ones, one coefficient at N-1, multiplier 0 and 65,535), then 60 mixed blocks with gaps, scrambled later descriptors and random ``res_ready``.
+     - Function; Coefficient bus; Result bus
+   * - ``backpressure``
+     - Results held until the coefficient bus has stalled for 400 cycles (both descriptor queues full, both ``BUSY`` bits set), then sparse and bursty ``res_ready``.
+     - R2; result bus hold
+   * - ``tables``
+     - Table A and a block of each size, the registers at rest (``ID``, low address bits, unused offsets, writes to read-only registers, sequence errors outside the window, write-one-to-clear), then table B loaded with both lanes idle and a block of each size.
+     - R3, R5, R13; APB registers
+   * - ``update_beats``
+     - A frame-start block after a 4x4 block cut at each beat 1 to 7 and after a whole one, each update with results held, then a frame-start block straight behind a 32x32 block with a late update. Tables alternate.
+     - R4, R8; Table update
+   * - ``core_reset``
+     - Core resets in traffic (inside a 32x32 block, at each beat 0 to 7 of a 4x4 block, one long), ``rst_n`` in each of 130 ``clk`` cycles of an APB access, and a core reset inside an update that rewrites the table in force.
+     - R6, R7; Resets
+   * - ``apb_reset``
+     - APB resets in traffic with ``STATUS`` polled, ``presetn`` in each of 130 ``clk`` cycles of an APB access (``ERROR`` kept across it), and an APB reset inside an update of table B, after which ``CLOSE`` is refused and the 1,584 writes start again.
+     - R6; Resets; Table update
+   * - ``both_resets``
+     - Both resets together in traffic and in each of 130 cycles of an APB access, then the two resets staggered in all four orders.
+     - R6, R7; Resets
+   * - ``framing``
+     - For each size a start at beats 2, N/4 and N/2-1 while the other lane sends results, beats with no start, each unused code (context0 3, each step 0, each reserved bit, all together), and a padded block whose interrupting block has an unused code.
+     - R8; Framing
+   * - ``ring_wrap``
+     - Six times one 32x32 block and 64 4x4 blocks, which wraps every coefficient and survivor ring at least twice. Fails below 850 permille.
+     - R1, R13
+   * - ``small_blocks``
+     - 400 4x4 blocks back to back with ``res_ready`` high. ``res_valid`` must not fall at a block change once results stream.
+     - R14
+   * - ``saturation``
+     - Six 32x32 blocks at the largest steps and multipliers, each with saturated steps in the model.
+     - R9
+   * - ``workload``
+     - 400 blocks of the sustained workload with ``res_ready`` high. Gives the activity for power.
+     - throughput goal
+
+Throughput
+~~~~~~~~~~
+
+The measured runs print ``FIGURE NAME N`` with N = 1000 times the positions
+delivered, over 2 lanes times the cycles from the first beat taken to the
+last result beat, both counted. The workload's figure is
+``lane_step_permille``, which sign-off reads as
+``bench_lane_step_permille``. The runs also print the cycles in which the
+coefficient bus stalled and the result bus was idle.
+
+Status on the RTL
+-----------------
+
+All 12 runs take about 12 s together on the RTL. Nine pass. Three fail,
+each for the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - failure
+   * - ``apb_reset``
+     - An access that is waiting for the crossing when ``presetn`` falls ends with ``apb_pready`` and ``apb_pslverr`` high at the third ``pclk`` edge of the reset, in the first cycle of the synchronized ``presetn``. The interface document, section Resets, wants ``apb_pready`` low in that cycle and the access dropped. First seen at 97,512 ns, then at 9 of the 130 offsets of the sweep.
+   * - ``both_resets``
+     - The same at 7 offsets of the sweep, first at 101,063 ns.
+   * - ``ring_wrap``
+     - 709 permille, with the coefficient bus stalled in 946 of 8,654 cycles and the result bus idle in 2,516.
+
+The workload gives 783 permille (goal 850), with the coefficient bus
+stalled in 8,592 of 46,974 cycles.
+
+Not covered
+-----------
+
+- A write of 1 to ``ERROR`` in the same ``clk`` cycle as an error event.
+  The bench cannot place an APB write on a given ``clk`` cycle.
+- ``STATUS.BUSY`` of one lane alone, and which lane gets a block. The
+  distributor's choice is not visible at the ports.
+- An access in the first cycle after a core reset is accepted with or
+  without ``apb_pslverr``. Both are allowed.
+- ``POSITION`` and ``STATUS.COMPLETE`` after a window has closed.
+- ``scan_out`` is not checked, because the netlists that the same bench
+  runs on have the chains stitched.
+- The clock gates and the SRAM ports are seen only through the results.
+  The RTL's own assertions cover them.
+- ``+period_ns`` other than 1.111 and ``pclk`` other than 10.003 ns.
+- No netlist has been run yet. The runs were repeated on the RTL from
+  three random initial states of the design and the bench, with the
+  RTL's assertions off, and gave the same results.
+
+Decisions where the documents leave room
+----------------------------------------
+
+- Interface document, section Table update: "The distributor holds that
+  beat". The bench accepts the frame-start block's first beat being taken
+  or not, and checks only that no later beat is taken before ``CLOSE``.
+- Interface document, section APB registers: ``CTRL`` and ``PROB`` read
+  as 0 without ``apb_pslverr``, and a write of 0 to ``CTRL`` changes
+  nothing and has no error, since only a write of 1 to ``CLOSE`` is listed.
+- Interface document, section Resets: "ends with apb_pslverr in the next
+  cycle" is read as the cycle after the one in which the synchronized
+  reset is first asserted on the ``pclk`` side. For ``presetn`` the same
+  cycle must already have ``apb_pready`` low, so the access is dropped.
+- ``POSITION`` is cleared by a core reset, because the core reset clears
+  the cost generator, which counts the words.
