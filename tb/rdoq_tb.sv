@@ -429,15 +429,23 @@ module rdoq_tb;
     end
   end
 
+  // The simulator lets the design see a write made at a clock edge by a timed process at that same edge,
+  // so every timed process drives its inputs a little after the edge.
+  localparam real DRIVE_DELAY = 0.1;
+  localparam real APB_DRIVE_DELAY = 1.0;
+
   // resets
   task automatic reset_pulse(bit core, bit apb, bit long_pulse, bit announce);
     string what;
-    // Wait for the accesses after the previous reset, so each reset gets its own.
-    if (announce) wait (!probe_request && !probe_busy);
 
-    // Change the resets 0.3 ns after a clk edge, away from both clocks' edges.
-    @(posedge clk);
-    #0.3;
+    // Change the resets 0.3 ns after a clk edge, away from both clocks' edges. A reset from the
+    // coefficient source starts in the cycle of the beat it belongs to, which was driven 0.1 ns after its edge.
+    if (announce) begin
+      #(0.3 - DRIVE_DELAY);
+    end else begin
+      @(posedge clk);
+      #0.3;
+    end
     if (core) begin
       rst_n = 1'b0;
       core_epoch++;
@@ -477,11 +485,6 @@ module rdoq_tb;
     return {descriptor, beat_words[block_beat_start[block] + beat]};
   endfunction
 
-  // The simulator lets the design see a write made at a clock edge by a timed process at that same edge,
-  // so every timed process drives its inputs a little after the edge.
-  localparam real DRIVE_DELAY = 0.1;
-  localparam real APB_DRIVE_DELAY = 1.0;
-
   task automatic clk_step();
     @(posedge clk);
     #(DRIVE_DELAY);
@@ -503,6 +506,11 @@ module rdoq_tb;
     if (flag(block, F_WAIT_IDLE)) begin
       coef_valid = 1'b0;
       while (res_ptr != results_available || rebase_request) clk_step();
+    end
+    // Let the accesses after the previous reset finish, so each reset gets its own.
+    if (field(block, F_RESET_KIND, 2) != 0) begin
+      coef_valid = 1'b0;
+      while (probe_request || probe_busy) clk_step();
     end
     if (flag(block, F_FRAME) && !flag(block, F_ORPHAN)) begin
       hold_block = block;
