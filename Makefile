@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 FLOW_DIR ?= build/flow
 THREADS ?= 4

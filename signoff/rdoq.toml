@@ -31,6 +31,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# scan ports, timed against their own clock at a fifth of the period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# The functional budgets hold in shift too, where the clocks run at 10 ns.
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # activity for power
 [power]
 workload = "test=workload"

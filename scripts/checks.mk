@@ -1,0 +1,1 @@
+# rdoq project checks
