@@ -29,6 +29,7 @@ module rdoq_apb_slave (
   localparam logic [31:0] IDENTIFIER = 32'h5244_0001;
 
   logic access_open;
+  logic response_ready;
   logic waiting;
   logic acknowledge_synced;
   logic start;
@@ -49,16 +50,16 @@ module rdoq_apb_slave (
     if (apb_reset) begin
       access_open <= 1'b0;
       waiting <= 1'b0;
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
       apb_pslverr <= 1'b0;
-    end else if (apb_pready && apb_penable) begin
+    end else if (response_ready && apb_penable) begin
       access_open <= 1'b0;
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (start) begin
       access_open <= 1'b1;
       if (local_access || core_reset) begin
-        apb_pready <= 1'b1;
+        response_ready <= 1'b1;
         apb_pslverr <= apb_pwrite || !local_access;
       end else begin
         waiting <= 1'b1;
@@ -66,15 +67,19 @@ module rdoq_apb_slave (
     end else if (waiting) begin
       if (core_reset) begin
         waiting <= 1'b0;
-        apb_pready <= 1'b1;
+        response_ready <= 1'b1;
         apb_pslverr <= 1'b1;
       end else if (acknowledge_synced == request_toggle) begin
         waiting <= 1'b0;
-        apb_pready <= 1'b1;
+        response_ready <= 1'b1;
         apb_pslverr <= response_error;
       end
     end
   end
+
+  // Drop the response in the first cycle of the APB reset, since the
+  // registered ready can still be high then.
+  assign apb_pready = response_ready && !apb_reset;
 
   // Read data
   always_ff @(posedge pclk) begin

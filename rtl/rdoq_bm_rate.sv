@@ -15,12 +15,16 @@ module rdoq_bm_rate (
   output logic [9:0]       rate_end
 );
 
-  logic [11:0][9:0] costs;
+  logic [11:0][9:0] context_costs;
+  logic [15:0][9:0] costs;
   logic [7:0]       continuation;
   logic [7:0]       relief_cost;
 
   // pick the context of the slot
-  assign costs = slot ? upper_costs : lower_costs;
+  assign context_costs = slot ? upper_costs : lower_costs;
+
+  // Tokens stop at 11; the spare indexes repeat CAT6 so that every read is defined.
+  assign costs = {{4{context_costs[11]}}, context_costs};
   assign continuation = slot ? upper_continuation : lower_continuation;
   assign relief_cost = relief ? continuation : 8'd0;
 

@@ -702,7 +702,7 @@ module rdoq_branch_metric
   assign branch.survivor_base = out_ring_base;
 
   // walk contract
-  ring_base_in_ring : assert property (@(posedge clk) disable iff (rst) walk.valid |-> int'(walk.survivor_base) < SURV_ROWS);
-  no_gap_in_block : assert property (@(posedge clk) disable iff (rst) q_valid & ~q_last |-> p_valid);
+  ring_base_in_ring : assert property (@(posedge clk) disable iff (rst !== 1'b0) walk.valid |-> int'(walk.survivor_base) < SURV_ROWS);
+  no_gap_in_block : assert property (@(posedge clk) disable iff (rst !== 1'b0) q_valid & ~q_last |-> p_valid);
 
 endmodule

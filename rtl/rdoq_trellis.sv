@@ -139,6 +139,6 @@ module rdoq_trellis
 
   // The survivor memory grants a lane a write at least once in 4 cycles and
   // a lane completes at most one row in 16, so two entries never overflow.
-  fifo_never_overflows : assert property (@(posedge clk) disable iff (rst) !(row_done & fifo_full & ~pop));
+  fifo_never_overflows : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_done & fifo_full & ~pop));
 
 endmodule
