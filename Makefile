@@ -17,6 +17,7 @@ export DONT_USE_CELLS TIE_CELLS SDC_FILE RTL_FILES THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
 export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
+export LAYOUT_THREADS SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW ROUTE_TIME_LIMIT FILL_CELLS
 export SYNTH_DIR := $(FLOW_DIR)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 export RESULTS_DIR := $(FLOW_DIR)/results
@@ -45,9 +46,8 @@ finish: $(RESULTS_DIR)/6_final.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS)
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl $(FLOW_SCRIPTS)
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/finish.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/config.mk $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/config.mk $(FLOW_SCRIPTS)
 
 $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(LOGS_DIR) $(RESULTS_DIR)
@@ -92,3 +92,27 @@ clean-flow:
 pnr-script:
 	@test -n "$(SCRIPT)" || { echo "pnr-script: give SCRIPT=file.tcl"; exit 1; }
 	$(PNR) $(SCRIPT)
+
+# continuous integration: every step runs, and the summary line counts them
+CI_STEPS := model-selftest cycle-check function place flow-checks
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: step $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-selftest:
+	python3 model/rdoq_model.py --selftest
+
+cycle-check:
+	python3 model/cycle_model.py --check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
