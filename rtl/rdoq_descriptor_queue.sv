@@ -21,6 +21,7 @@ module rdoq_descriptor_queue
   input  logic        walk_take,
   output descriptor_t walk_descriptor,
   input  logic        walk_next,
+  input  logic        walk_step,
   input  logic        block_done,
   output logic        walk_idle,
 
@@ -74,7 +75,6 @@ module rdoq_descriptor_queue
   index_t trace_next;
 
   logic [11:0] steps_in;
-  logic [11:0] steps_out;
 
   // store the descriptor of a new block
   always_ff @(posedge clk) begin
@@ -140,15 +140,16 @@ module rdoq_descriptor_queue
     end
   end
 
-  // count steps not yet walked
+  // Count steps not yet walked, one off for each step that the walk
+  // sends. Taking a whole block off at its walk start would show a lane
+  // that has just begun a 32x32 walk as idle to the distributor.
   assign steps_in = push ? block_steps(push_descriptor.size) : 12'd0;
-  assign steps_out = walk_take ? block_steps(walk_size) : 12'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_steps <= '0;
     end else begin
-      pending_steps <= pending_steps + steps_in - steps_out;
+      pending_steps <= pending_steps + steps_in - 12'(walk_step);
     end
   end
 

@@ -112,6 +112,7 @@ module rdoq_lane
     .walk_take       (walk_take),
     .walk_descriptor (walk_descriptor),
     .walk_next       (walk_next),
+    .walk_step       (walk.valid),
     .block_done      (block_done),
     .walk_idle       (walk_idle),
     .coef_ready      (coef_ready),
