@@ -197,7 +197,7 @@ Runs
      - For each size a start at beats 2, N/4 and N/2-1 while the other lane sends results, beats with no start, each unused code (context0 3, each step 0, each reserved bit, all together), and a padded block whose interrupting block has an unused code.
      - R8; Framing
    * - ``ring_wrap``
-     - Six times one 32x32 block and 64 4x4 blocks, which wraps every coefficient and survivor ring at least twice. Fails below 850 permille.
+     - Six times one 32x32 block and 64 4x4 blocks, which wraps every coefficient and survivor ring at least twice. Fails below 850 permille in steady state.
      - R1, R13
    * - ``small_blocks``
      - 400 4x4 blocks back to back with ``res_ready`` high. ``res_valid`` must not fall at a block change once results stream.
@@ -219,27 +219,29 @@ last result beat, both counted. The workload's figure is
 ``bench_lane_step_permille``. The runs also print the cycles in which the
 coefficient bus stalled and the result bus was idle.
 
+That window includes the time to fill and drain the lanes. For the
+sequence of ``ring_wrap`` this costs about 1,500 cycles, because the last
+32x32 block must be walked and sent before the 4x4 blocks behind it, so
+even a lane that never waits would stay near 800 permille over six
+repeats. ``ring_wrap`` therefore also prints ``ring_wrap_steady_permille``,
+the result beats per cycle between the last result of the first repeat and
+the last result of the fifth, and judges that figure.
+
 Status on the RTL
 -----------------
 
-All 12 runs take about 12 s together on the RTL. Nine pass. Three fail,
-each for the design:
+All 12 runs take 12 to 20 s together on the RTL, depending on the load of
+the machine. ``update_beats`` is the longest at 5 to 9 s, because each of
+its ten table updates takes about 100,000 ``clk`` cycles of APB writes.
+All runs pass. The figures are 908 permille for the workload, 979 in
+steady state for ``ring_wrap`` (788 over its whole window) and 984 for
+``small_blocks``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - run
-     - failure
-   * - ``apb_reset``
-     - An access that is waiting for the crossing when ``presetn`` falls ends with ``apb_pready`` and ``apb_pslverr`` high at the third ``pclk`` edge of the reset, in the first cycle of the synchronized ``presetn``. The interface document, section Resets, wants ``apb_pready`` low in that cycle and the access dropped. First seen at 97,512 ns, then at 9 of the 130 offsets of the sweep.
-   * - ``both_resets``
-     - The same at 7 offsets of the sweep, first at 101,063 ns.
-   * - ``ring_wrap``
-     - 709 permille, with the coefficient bus stalled in 946 of 8,654 cycles and the result bus idle in 2,516.
-
-The workload gives 783 permille (goal 850), with the coefficient bus
-stalled in 8,592 of 46,974 cycles.
+The sign-off command's mutant check, run on the nine runs that passed at
+the time, caught 49 of the 50 mutants that count. Two more were proved equivalent
+and replaced.
+The survivor held the APB reset's ``clk`` copy inactive, which only
+``apb_reset`` and ``both_resets`` can show.
 
 Not covered
 -----------

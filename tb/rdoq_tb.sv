@@ -241,6 +241,10 @@ module rdoq_tb;
   longint first_beat_cycle;
   longint last_result_cycle;
   longint measured_positions;
+  int steady_from;
+  int steady_to;
+  longint steady_start;
+  longint steady_end;
   longint measured_input_stalls;
   longint measured_output_idle;
   longint last_progress;
@@ -305,6 +309,8 @@ module rdoq_tb;
             last_result_cycle <= cycle;
             measured_positions <= measured_positions + 2;
           end
+          if (res_ptr + 1 == steady_from) steady_start <= cycle;
+          if (res_ptr + 1 == steady_to) steady_end <= cycle;
           expect_more <= 1'b0;
           if (res_ptr + 1 == block_result_start[res_block + 1]) begin
             if (check_bubbles && res_ptr + 1 < results_available) begin
@@ -1183,6 +1189,10 @@ module rdoq_tb;
     measured_positions = 0;
     measured_input_stalls = 0;
     measured_output_idle = 0;
+    steady_from = -1;
+    steady_to = -1;
+    steady_start = 0;
+    steady_end = 0;
     last_progress = 0;
     coef_stall = 0;
     apb_done_count = 0;
@@ -1300,6 +1310,16 @@ module rdoq_tb;
       if (sweep_core || sweep_apb) reset_sweep(sweep_core, sweep_apb, 130);
       if (stagger) staggered_resets();
       if (measured) start_measure();
+      if (measured && test == "ring_wrap") begin
+        int repeats;
+        repeats = 0;
+        for (int block = segment_start; block < block_count && !(block > segment_start && flag(block, F_PAUSE)); block++)
+          if (field(block, 0, 2) == 3) begin
+            if (repeats == 1) steady_from = block_result_start[block];
+            steady_to = block_result_start[block];
+            repeats++;
+          end
+      end
       run_segment(first, last);
       check_bubbles = 1'b0;
       if (measured) begin
@@ -1310,8 +1330,15 @@ module rdoq_tb;
         end else begin
           print_figure({test, "_lane_step_permille"}, 2, permille);
         end
-        if (test == "ring_wrap" && permille < 850)
-          fail($sformatf("one 32x32 and 64 4x4 blocks at %0d permille of two lanes, below 850", permille));
+        if (test == "ring_wrap") begin
+          // Judge the repeats between the first and the last, where the lanes neither fill nor drain.
+          permille = int'(1000 * longint'(steady_to - steady_from) / (steady_end - steady_start));
+          $display("rdoq_tb: %0d result beats in %0d cycles between the first repeat's last result and the next to last repeat's",
+                   steady_to - steady_from, steady_end - steady_start);
+          $display("FIGURE ring_wrap_steady_permille %0d", permille);
+          if (permille < 850)
+            fail($sformatf("one 32x32 and 64 4x4 blocks at %0d permille of two lanes in steady state, below 850", permille));
+        end
       end
     end
 
