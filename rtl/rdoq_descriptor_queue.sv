@@ -163,5 +163,6 @@ module rdoq_descriptor_queue
 
   // check the distributor's queue rule
   push_while_full : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push & ~free));
+  step_not_pending : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(walk_step & (pending_steps == 12'd0)));
 
 endmodule
