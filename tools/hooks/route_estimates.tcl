@@ -1,0 +1,3 @@
+# Routing hook: estimates from the extraction rules
+
+set_extraction_rules_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
