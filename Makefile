@@ -27,7 +27,7 @@ LOGS_DIR := $(FLOW_DIR)/logs
 
 FLOW_SCRIPTS := flow/lib.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan place cts route finish clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
+.PHONY: synth floorplan place cts route finish gds pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -52,6 +52,41 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/config.
 $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(LOGS_DIR) $(RESULTS_DIR)
 	$(PNR) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS_DIR)/$*.log
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/finish.tcl flow/config.mk $(FLOW_SCRIPTS)
+	@mkdir -p $(LOGS_DIR)
+	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS_DIR)/6_final.log
+
+# GDS
+# The merge keeps the cells as instances and the SRAMs as their abstracts.
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
+	klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd gds_files="$(GDS_FILES)" -rd black_boxes="$(MACRO_NAMES)" \
+	    -r flow/merge_gds.py 2>&1 | tee $(LOGS_DIR)/6_gds.log
+
+# pictures of the layout
+# The picture is drawn large and then cut to 32 colours, which keeps the
+# committed PNG small.
+IMAGE_DIR := doc/images
+pictures: $(IMAGE_DIR)/rdoq_layout.png $(IMAGE_DIR)/rdoq_placed.png $(IMAGE_DIR)/rdoq_routed.png
+
+define draw_layout
+	@mkdir -p $(IMAGE_DIR) $(REPORTS_DIR)
+	PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(REPORTS_DIR))/$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl 2>&1 | tee $(LOGS_DIR)/picture_$(basename $(notdir $(2))).log
+	convert $(REPORTS_DIR)/$(notdir $(2)) -resize 900x -colors 32 -strip $(2)
+endef
+
+$(IMAGE_DIR)/rdoq_layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
+	$(call draw_layout,$(RESULTS_DIR)/6_final.def,$@)
+
+$(IMAGE_DIR)/rdoq_placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
+	$(call draw_layout,$(RESULTS_DIR)/3_place.def,$@)
+
+$(IMAGE_DIR)/rdoq_routed.png: $(RESULTS_DIR)/5_route.odb flow/picture.tcl
+	$(call draw_layout,$(RESULTS_DIR)/5_route.def,$@)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(RESULTS_DIR)/3_place.odb

@@ -59,3 +59,27 @@ SCAN_FLOP := SDFHx1_ASAP7_75t_L
 SCAN_CHAINS := 8
 SCAN_BAND := 2.16
 ASYNC_INPUTS := rst_n presetn
+
+# layout from the clock tree on
+# Runs from here on use a fixed thread count, so that they repeat exactly.
+LAYOUT_THREADS := 8
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+
+# clock tree
+# The platform estimates clock wires at 51 ohm/um, and M5 has 19.
+CLOCK_WIRE_LAYER := M5
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW := 40
+CTS_MAX_SLEW := 60
+
+# routing
+# Fill after routing is plain filler, because decap cells placed then can
+# break spacing to the wires.
+ROUTE_TIME_LIMIT := 3600
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# GDS
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -358,3 +358,149 @@ proc flow::first_stages {asynchronous_inputs} {
     }
     return $found
 }
+
+# Both corners carry the macro views, because the SRAMs have a typical view only.
+proc flow::read_corner_views {} {
+    define_corners slow fast
+    read_lef [flow::env TECH_LEF]
+    foreach lef [concat [flow::env SC_LEF] [flow::env MACRO_LEF]] {
+        read_lef $lef
+    }
+    foreach lib [concat [flow::env SLOW_LIB_FILES] [flow::env MACRO_LIB]] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [flow::env FAST_LIB_FILES] [flow::env MACRO_LIB]] {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc flow::load_corners {stage} {
+    flow::read_corner_views
+    read_db [flow::result $stage.odb]
+    flow::read_constraints
+    flow::set_wire_values
+}
+
+# Once the tree stands, the port budgets follow its mean arrival, so the
+# constraints are read again and the clocks propagated.
+proc flow::read_built_constraints {} {
+    set ::clock_tree_built 1
+    flow::read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+proc flow::instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc flow::new_instances {before} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Count the new cells that sit in a chain of single-input cells ahead of an
+# SRAM input, which is where hold padding for the macros collects.
+proc flow::macro_input_buffers {new_cells} {
+    set new {}
+    foreach inst $new_cells {
+        dict set new [$inst getName] 1
+    }
+    set found {}
+    foreach macro [flow::macros] {
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+            set net [$iterm getNet]
+            for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+                set driver ""
+                foreach load [$net getITerms] {
+                    if {[$load isOutputSignal]} { set driver [$load getInst] }
+                }
+                if {$driver eq "" || ![dict exists $new [$driver getName]]} break
+                dict set found [$driver getName] 1
+                set input [flow::single_input $driver]
+                if {$input eq ""} break
+                set net [[$driver findITerm $input] getNet]
+            }
+        }
+    }
+    return [dict size $found]
+}
+
+proc flow::count_kinds {instances} {
+    set counts {buffers 0 inverters 0 logic 0}
+    foreach inst $instances {
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name] || [string match HB* $name]} {
+            dict incr counts buffers
+        } elseif {[string match INV* $name]} {
+            dict incr counts inverters
+        } else {
+            dict incr counts logic
+        }
+    }
+    return $counts
+}
+
+# Nets of a clock network below a net that drive register or macro clock pins
+# directly, found through the buffers and inverters of the tree.
+proc flow::clock_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+                incr sinks
+                continue
+            }
+            if {[flow::single_input $inst] eq ""} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend pending [$out getNet]
+                }
+            }
+        }
+        if {$sinks} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc flow::net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Slew, capacitance and fanout limits of the libraries and the constraints.
+proc flow::report_limits {stage} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+    }
+    set counts {slew 0 capacitance 0 fanout 0}
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} { set kind $found }
+        if {$kind ne "" && [string match *VIOLATED* $line]} { dict incr counts $kind }
+    }
+    puts "limits $stage: [dict get $counts slew] slew, [dict get $counts capacitance] capacitance, [dict get $counts fanout] fanout violations"
+    set out [open [flow::report ${stage}_limits.rpt] w]
+    puts $out $text
+    close $out
+}

@@ -1,5 +1,90 @@
 # rdoq routing
 
 source flow/lib.tcl
-flow::load 4_cts
-flow::fail "the routing stage is not written yet"
+flow::load_corners 4_cts
+flow::read_built_constraints
+set_thread_count [flow::env LAYOUT_THREADS]
+set_dont_use [flow::env PNR_DONT_USE]
+set bottom [flow::env MIN_ROUTING_LAYER]
+set top [flow::env MAX_ROUTING_LAYER]
+set_routing_layers -signal $bottom-$top
+
+# route globally
+# An overflow stops the stage, because the detailed route would not close.
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file [flow::report 5_congestion.rpt]} message]} {
+    flow::fail "global route: $message"
+}
+flow::hook route_estimates
+estimate_parasitics -global_routing
+flow::report_timing 5_global_unrepaired
+
+# repair on the global routes
+set before [flow::instance_names]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [flow::env SETUP_MARGIN]
+repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
+
+# Hold buffers can land on the shared cost write nets, which span the die, so
+# the limits are repaired once more after them.
+repair_design
+detailed_placement
+check_placement
+global_route -end_incremental
+set repair_cells [flow::new_instances $before]
+puts "repair: [llength $repair_cells] new cells, [flow::macro_input_buffers $repair_cells] ahead of SRAM inputs"
+puts "repair: new cells [flow::count_kinds $repair_cells]"
+estimate_parasitics -global_routing
+flow::report_timing 5_global
+flow::report_limits 5_global
+
+# route in detail
+set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter 64 \
+    -output_drc [flow::report 5_route_drc.rpt]]
+flow::hook route_options
+detailed_route {*}$route_args
+
+# count what the route left
+# Markers between two fixed macros come from the floorplan, not from the
+# wires, so they are counted apart and left for sign-off to judge.
+set violations 0
+set macro_violations 0
+if {[file exists [flow::report 5_route_drc.rpt]]} {
+    set in [open [flow::report 5_route_drc.rpt]]
+    foreach line [split [read $in] \n] {
+        set line [string trim $line]
+        if {[string match "srcs:*" $line]} {
+            set fixed 1
+            foreach source [lrange [split $line] 1 end] {
+                if {![string match inst:* $source]} { set fixed 0; continue }
+                set inst [[ord::get_db_block] findInst [string range $source 5 end]]
+                if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { set fixed 0 }
+            }
+            if {$fixed} { incr macro_violations } else { incr violations }
+        }
+    }
+    close $in
+}
+puts "route: $violations violations left on wires, $macro_violations between macros"
+
+# fill every row
+puts [format "utilization: %.1f%% of the core (cells and macros) before fill" [flow::utilization]]
+filler_placement [flow::env FILL_CELLS]
+global_connect
+check_placement
+flow::check_supplies
+
+# save before extraction, which drops the router's patches
+flow::save 5_route
+
+# time on extracted wires
+extract_parasitics -ext_model_file [file join [flow::env PLATFORM_DIR] rcx_patterns.rules]
+write_spef [flow::result 5_route.spef]
+foreach corner {slow fast} {
+    read_spef -corner $corner [flow::result 5_route.spef]
+}
+flow::report_timing 5_route
+flow::report_limits 5_route
+if {$violations > 0} {
+    flow::fail "the detailed route left $violations violations"
+}
