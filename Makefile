@@ -18,6 +18,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO
 export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
 export LAYOUT_THREADS SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW ROUTE_TIME_LIMIT FILL_CELLS
+export FINAL_SOURCE
 export SYNTH_DIR := $(FLOW_DIR)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 export RESULTS_DIR := $(FLOW_DIR)/results
@@ -27,7 +28,7 @@ LOGS_DIR := $(FLOW_DIR)/logs
 
 FLOW_SCRIPTS := flow/lib.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan place cts route finish gds pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
+.PHONY: synth floorplan place cts route eco finish gds pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -42,6 +43,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
+eco: $(RESULTS_DIR)/5_eco.odb
 finish: $(RESULTS_DIR)/6_final.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS)
@@ -53,7 +55,9 @@ $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(LOGS_DIR) $(RESULTS_DIR)
 	$(PNR) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS_DIR)/$*.log
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/finish.tcl flow/config.mk $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/config.mk $(FLOW_SCRIPTS)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/$(FINAL_SOURCE).odb flow/finish.tcl flow/config.mk $(FLOW_SCRIPTS)
 	@mkdir -p $(LOGS_DIR)
 	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS_DIR)/6_final.log
 

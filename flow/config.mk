@@ -83,3 +83,9 @@ FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FI
 # GDS
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# repair on the routed database
+# Set ECO to 1 when the routed layout keeps violations that a placed repair
+# missed; the final stage then starts from the repaired database.
+ECO ?= 0
+FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_eco,5_route)

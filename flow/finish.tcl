@@ -1,7 +1,7 @@
 # rdoq final database
 
 source flow/lib.tcl
-flow::load_corners 5_route
+flow::load_corners [flow::env FINAL_SOURCE]
 flow::read_built_constraints
 set_thread_count [flow::env LAYOUT_THREADS]
 

@@ -504,3 +504,31 @@ proc flow::report_limits {stage} {
     puts $out $text
     close $out
 }
+
+# Violations in a report of the detailed route, as {on wires, between macros}.
+# Markers between two fixed macros come from the floorplan, not from the
+# wires, so they are counted apart and left for sign-off to judge.
+proc flow::route_violations {report} {
+    set wires 0
+    set macros 0
+    if {![file exists $report]} {
+        return [list 0 0]
+    }
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        set line [string trim $line]
+        if {![string match "srcs:*" $line]} continue
+        set fixed 1
+        foreach source [lrange [split $line] 1 end] {
+            if {![string match inst:* $source]} {
+                set fixed 0
+                continue
+            }
+            set inst [[ord::get_db_block] findInst [string range $source 5 end]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { set fixed 0 }
+        }
+        if {$fixed} { incr macros } else { incr wires }
+    }
+    close $in
+    return [list $wires $macros]
+}

@@ -45,26 +45,7 @@ flow::hook route_options
 detailed_route {*}$route_args
 
 # count what the route left
-# Markers between two fixed macros come from the floorplan, not from the
-# wires, so they are counted apart and left for sign-off to judge.
-set violations 0
-set macro_violations 0
-if {[file exists [flow::report 5_route_drc.rpt]]} {
-    set in [open [flow::report 5_route_drc.rpt]]
-    foreach line [split [read $in] \n] {
-        set line [string trim $line]
-        if {[string match "srcs:*" $line]} {
-            set fixed 1
-            foreach source [lrange [split $line] 1 end] {
-                if {![string match inst:* $source]} { set fixed 0; continue }
-                set inst [[ord::get_db_block] findInst [string range $source 5 end]]
-                if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { set fixed 0 }
-            }
-            if {$fixed} { incr macro_violations } else { incr violations }
-        }
-    }
-    close $in
-}
+lassign [flow::route_violations [flow::report 5_route_drc.rpt]] violations macro_violations
 puts "route: $violations violations left on wires, $macro_violations between macros"
 
 # fill every row
