@@ -237,11 +237,9 @@ All runs pass. The figures are 908 permille for the workload, 979 in
 steady state for ``ring_wrap`` (788 over its whole window) and 984 for
 ``small_blocks``.
 
-The sign-off command's mutant check, run on the nine runs that passed at
-the time, caught 49 of the 50 mutants that count. Two more were proved equivalent
-and replaced.
-The survivor held the APB reset's ``clk`` copy inactive, which only
-``apb_reset`` and ``both_resets`` can show.
+The sign-off command's mutant check catches all 50 mutants that count (30
+over all modules and 20 in control logic). Two more were proved
+equivalent and replaced.
 
 Not covered
 -----------

@@ -750,14 +750,12 @@ module rdoq_tb;
   endtask
 
   // table update for a frame-start block
-  task automatic write_table(bit second, int first, int last, output bit broken);
+  task automatic write_table(bit second, int first, int last);
     apb_reply_t reply;
-    broken = 1'b0;
     for (int index = first; index < last; index++) begin
       apb_access(1'b1, ADDR_PROB, second ? table_b[index] : table_a[index], reply);
       if (!reply.done || reply.error) begin
         fail($sformatf("PROB write %0d: done %0d pslverr %0d", index, reply.done, reply.error));
-        broken = 1'b1;
         return;
       end
     end
@@ -768,7 +766,6 @@ module rdoq_tb;
     int mode;
     int polls;
     bit second;
-    bit broken;
     logic [31:0] status;
     logic [31:0] value;
     apb_reply_t reply;
@@ -812,12 +809,12 @@ module rdoq_tb;
 
     // CLOSE refused before the count is complete
     apb_check(1'b1, ADDR_CTRL, 1, 1'b1, 0, 0, "CLOSE at position 0");
-    write_table(second, 0, 3, broken);
+    write_table(second, 0, 3);
     apb_check(1'b0, ADDR_POSITION, 0, 1'b0, 3, 32'hFFFF_FFFF, "POSITION after 3 words");
 
     if (mode == UPDATE_CORE_RESET) begin
       // Rewrite the table in force and cut it short with a core reset.
-      write_table(second, 3, 500, broken);
+      write_table(second, 3, 500);
       fork
         apb_access(1'b1, ADDR_PROB, second ? table_b[500] : table_a[500], reply);
         begin
@@ -835,7 +832,7 @@ module rdoq_tb;
 
     if (mode == UPDATE_APB_RESET) begin
       // Break the update with an APB reset, then write every word again.
-      write_table(second, 3, 700, broken);
+      write_table(second, 3, 700);
       fork
         apb_access(1'b1, ADDR_PROB, second ? table_b[700] : table_a[700], reply);
         begin
@@ -849,20 +846,20 @@ module rdoq_tb;
       apb_check(1'b0, ADDR_ERROR, 0, 1'b0, ERROR_SEQUENCE, 32'hFFFF_FFFF, "ERROR after a refused CLOSE");
       apb_check(1'b1, ADDR_ERROR, ERROR_SEQUENCE, 1'b0, 0, 0, "ERROR clear");
       $display("rdoq_tb: table writes restarted after the APB reset");
-      write_table(second, 0, 3, broken);
+      write_table(second, 0, 3);
     end
 
     // the rest of the table
     if (mode == UPDATE_LATE) begin
-      write_table(second, 3, 792, broken);
+      write_table(second, 3, 792);
       hold_results = 1'b0;
-      write_table(second, 792, PROB_WORDS - 1, broken);
+      write_table(second, 792, PROB_WORDS - 1);
     end else begin
-      write_table(second, 3, PROB_WORDS - 1, broken);
+      write_table(second, 3, PROB_WORDS - 1);
     end
     apb_check(1'b1, ADDR_CTRL, 1, 1'b1, 0, 0, "CLOSE at position 1583");
     apb_check(1'b0, ADDR_STATUS, 0, 1'b0, STATUS_WINDOW, ~STATUS_BUSY, "STATUS at position 1583");
-    write_table(second, PROB_WORDS - 1, PROB_WORDS, broken);
+    write_table(second, PROB_WORDS - 1, PROB_WORDS);
     apb_check(1'b0, ADDR_POSITION, 0, 1'b0, PROB_WORDS, 32'hFFFF_FFFF, "POSITION after the table");
     apb_check(1'b0, ADDR_STATUS, 0, 1'b0, STATUS_WINDOW | STATUS_COMPLETE, ~STATUS_BUSY, "STATUS after the table");
 
