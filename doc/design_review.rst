@@ -36,7 +36,7 @@ Findings on the first plan
      - The rings hold up to 128 small blocks a lane, but no unit stores their descriptors until traceback.
      - high
      - A descriptor queue of D = 64 blocks a lane, set by the cycle model; the distributor skips a lane whose queue is full.
-     - cycle model (D = 32 fails with 0.493 on the sequence); trial synthesis count; run ``ring_wrap``, which fills a queue
+     - cycle model (D = 32 fails with 0.493 on the sequence); trial synthesis count; run ``backpressure``, which fills the queues until the bus stalls
    * - R3
      - The cost generator writes while the lanes are idle, when their clock gates are closed, and an idle lane sees no clock edge during reset.
      - high
