@@ -59,3 +59,36 @@ output_ns = [0.0, 5.0]
 # activity for power
 [power]
 workload = "test=workload"
+
+# clock domain crossings
+# Each reset enters two-flop synchronizers alone. Shift mode runs with the
+# resets released, so the entry holds for the functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset_clk.first_stage", "u_core_reset_pclk.first_stage", "u_apb_reset_clk.first_stage", "u_apb_reset_pclk.first_stage"]
+modes = ["func"]
+reason = "rst_n and presetn are asynchronous inputs, and each passes a two-flop synchronizer into each clock domain, whose outputs alone reset the logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle"]
+to = ["u_core_registers.u_request_sync.first_stage"]
+reason = "the request toggle flips once for each APB access to the core registers and is held until the acknowledge returns; u_request_sync brings it into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.acknowledge_toggle"]
+to = ["u_apb_slave.u_acknowledge_sync.first_stage"]
+reason = "the acknowledge toggle flips once when the core registers have served a request; u_acknowledge_sync brings it into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
+reason = "the request word is loaded before the request toggle flips and holds until the acknowledge returns, and the core registers read it only after u_request_sync shows the new toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.response_data", "u_core_registers.response_error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "the response word is loaded when a request starts, no later than the acknowledge toggle flips, and holds until the next request, and the APB side takes it only after u_acknowledge_sync shows the new toggle"
