@@ -71,8 +71,8 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
 	    -r flow/merge_gds.py 2>&1 | tee $(LOGS_DIR)/6_gds.log
 
 # pictures of the layout
-# The picture is drawn large and then cut to 32 colours, which keeps the
-# committed PNG small.
+# Cells show only when drawn large, so the picture is drawn 3000 pixels wide
+# and then shrunk and cut to 32 colours, which keeps the committed PNG small.
 IMAGE_DIR := doc/images
 pictures: $(IMAGE_DIR)/rdoq_layout.png $(IMAGE_DIR)/rdoq_placed.png $(IMAGE_DIR)/rdoq_routed.png
 
@@ -154,4 +154,4 @@ cycle-check:
 	python3 model/cycle_model.py --check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
