@@ -74,7 +74,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
 # Cells show only when drawn large, so the picture is drawn 3000 pixels wide
 # and then shrunk and cut to 32 colours, which keeps the committed PNG small.
 IMAGE_DIR := doc/images
-pictures: $(IMAGE_DIR)/rdoq_layout.png $(IMAGE_DIR)/rdoq_placed.png $(IMAGE_DIR)/rdoq_routed.png
+pictures: $(IMAGE_DIR)/rdoq_layout.png $(IMAGE_DIR)/rdoq_placed.png
 
 define draw_layout
 	@mkdir -p $(IMAGE_DIR) $(REPORTS_DIR)
@@ -88,9 +88,6 @@ $(IMAGE_DIR)/rdoq_layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
 
 $(IMAGE_DIR)/rdoq_placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
 	$(call draw_layout,$(RESULTS_DIR)/3_place.def,$@)
-
-$(IMAGE_DIR)/rdoq_routed.png: $(RESULTS_DIR)/5_route.odb flow/picture.tcl
-	$(call draw_layout,$(RESULTS_DIR)/5_route.def,$@)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(RESULTS_DIR)/3_place.odb

@@ -10,6 +10,13 @@ check_placement
 flow::check_macros
 flow::check_supplies
 
+# count cells
+lassign [flow::logic_cells] cell_count cell_area
+set core [[ord::get_db_block] getCoreArea]
+set core_area [[ord::get_db_block] dbuAreaToMicrons [expr {[$core dx] * [$core dy]}]]
+puts [format "cells: %d logic cells, %.1f um2, %.1f%% of the core with the macros" $cell_count $cell_area \
+    [expr {100.0 * ($cell_area + [flow::macro_area]) / $core_area}]]
+
 # write the final views before extraction
 flow::save 6_final
 write_sdc [flow::result 6_final.sdc]

@@ -532,3 +532,17 @@ proc flow::route_violations {report} {
     close $in
     return [list $wires $macros]
 }
+
+# Cells that carry logic, as {count area}; fill, taps and end caps aside.
+proc flow::logic_cells {} {
+    set block [ord::get_db_block]
+    set count 0
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+        incr count
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    return [list $count [$block dbuAreaToMicrons $area]]
+}

@@ -8,7 +8,7 @@ read_def $::env(PICTURE_DEF)
 
 # hide fill and the power mesh
 # Both would cover the logic and the signal wires.
-set width 1200
+set width 3000
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
