@@ -57,19 +57,20 @@ estimate_parasitics -placement
 flow::report_timing 4_cts_unrepaired
 
 # repair setup and hold at both corners
+# Hold buffers can land on the shared cost write nets, which span the die, so
+# the limits are repaired after them and hold once more.
 set before [flow::instance_names]
 repair_timing -setup -setup_margin [flow::env SETUP_MARGIN]
 set setup_cells [flow::new_instances $before]
 set before [flow::instance_names]
+repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
+repair_design
 repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
 set hold_cells [flow::new_instances $before]
 set repair_cells [concat $setup_cells $hold_cells]
 puts "repair: [llength $setup_cells] new cells in the setup pass, [llength $hold_cells] in the hold pass"
 puts "repair: [flow::macro_input_buffers $repair_cells] new cells ahead of SRAM inputs"
 puts "repair: new cells [flow::count_kinds $repair_cells]"
-
-# repair limits broken by the new cells
-repair_design
 
 # legalize
 detailed_placement

@@ -24,10 +24,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [flow::env SETUP_MARGIN]
 repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
-
-# Hold buffers can land on the shared cost write nets, which span the die, so
-# the limits are repaired once more after them.
 repair_design
+repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
 detailed_placement
 check_placement
 global_route -end_incremental
