@@ -28,7 +28,7 @@ LOGS_DIR := $(FLOW_DIR)/logs
 
 FLOW_SCRIPTS := flow/lib.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan place cts route eco finish gds pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
+.PHONY: synth floorplan place cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -69,6 +69,19 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
 	klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd gds_files="$(GDS_FILES)" -rd black_boxes="$(MACRO_NAMES)" \
 	    -r flow/merge_gds.py 2>&1 | tee $(LOGS_DIR)/6_gds.log
+
+# views for the integrator
+# Each timing model is written in a session of its own corner.
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+handoff: $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_DIR)/rdoq.gds
+
+$(HANDOFF_DIR)/rdoq_%.lib: $(RESULTS_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(LOGS_DIR)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOGS_DIR)/handoff_$*.log
+
+$(HANDOFF_DIR)/rdoq.gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # pictures of the layout
 # Cells show only when drawn large, so the picture is drawn 3000 pixels wide
