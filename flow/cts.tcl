@@ -25,7 +25,11 @@ flow::hook cts_options
 clock_tree_synthesis {*}$cts_args
 
 # hang the SRAMs on the register tree
-# Each SRAM takes the leaf net whose driver stands nearest its clock pin.
+# Each SRAM gets a leaf buffer of its own, a twin of the leaf buffer nearest
+# its clock pin on the same parent net, so that it is clocked with the
+# registers. Hung on a leaf net instead, the SRAM's long wire slowed the edges
+# of every register on that leaf past the clock slew limit.
+set index 0
 foreach {macro net} $sram_clocks {
     set pin [[$macro findITerm clk] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -34,21 +38,35 @@ foreach {macro net} $sram_clocks {
     set nearest_distance 0
     foreach leaf [flow::clock_leaves $net] {
         set driver [flow::net_driver $leaf]
-        if {$driver eq "" || [[$driver getMaster] isSequential]} continue
+        if {$driver eq "" || [flow::single_input $driver] eq ""} continue
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $leaf
+            set nearest $driver
             set nearest_distance $distance
         }
     }
     if {$nearest eq ""} {
-        flow::fail "no leaf of the tree on [$net getName] for [$macro getName]"
+        flow::fail "no leaf buffer of the tree on [$net getName] for [$macro getName]"
     }
-    [$macro findITerm clk] connect $nearest
-    puts [format "sram clock: %s on %s, driver %.1f um away" [$macro getName] [$nearest getName] \
-        [$block dbuToMicrons $nearest_distance]]
+    set input [flow::single_input $nearest]
+    set parent [[$nearest findITerm $input] getNet]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+    set leaf [odb::dbNet_create $block sram_clock_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm $input] connect $parent
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $leaf }
+    }
+    [$macro findITerm clk] connect $leaf
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "sram clock: %s on %s beside %s, %.1f um from the pin" [$macro getName] [$buffer getName] \
+        [$nearest getName] [$block dbuToMicrons $nearest_distance]]
+    incr index
 }
+global_connect
+detailed_placement
 report_clock_skew -digits 1
 
 # time against the built tree
