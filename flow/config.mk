@@ -85,7 +85,8 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # repair on the routed database
-# Set ECO to 1 when the routed layout keeps violations that a placed repair
-# missed; the final stage then starts from the repaired database.
-ECO ?= 0
+# Extracted wires cost hold about 8 ps against the global-route estimate,
+# which leaves the routed layout under the hold margin, so the final stage
+# starts from the repaired database. ECO=0 skips the repair.
+ECO ?= 1
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_eco,5_route)
