@@ -1,1 +1,141 @@
 # rdoq project checks
+
+CHECKS_DIR := build/checks
+CHECK_THREADS := 3
+SIGNOFF_OUT ?= build/signoff/full
+
+# layout under check
+# The final layout by default. For the placed design, give
+# CHECK_RESULTS=<folder> CHECK_STAGE=3_place CHECK_SPEF= to time it with
+# parasitics estimated from placement.
+CHECK_RESULTS ?= $(RESULTS_DIR)
+CHECK_STAGE ?= 6_final
+CHECK_NETLIST ?= $(CHECK_RESULTS)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
+CHECK_ODB ?= $(CHECK_RESULTS)/$(CHECK_STAGE).odb
+CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
+SRAM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
+CELL_MODELS := $(CHECKS_DIR)/cells/cells.v
+SLVT_LIMIT_PCT := 25
+CHECK_LOGS := $(CHECKS_DIR)/logs
+
+# The four-state run takes the simulator's own thread options.
+FOUR_STATE_SIM ?= $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS)
+
+CHECKS := check-scan check-reset check-slvt check-loop check-outline
+
+.PHONY: checks signoff checks-selftest cell-models $(CHECKS)
+
+# cell models from the slow corner's Liberty
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS): scripts/cell_models.py flow/config.mk
+	python3 scripts/cell_models.py --out $(CHECKS_DIR)/cells $(SLOW_LIB_FILES)
+
+# scan shift through every chain
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECK_LOGS)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --cells $(CELL_MODELS) --models $(SRAM_MODELS) \
+	    --work $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECK_LOGS)/scan.log
+
+# control outputs known after the minimum resets
+check-reset: $(CELL_MODELS)
+	@mkdir -p $(CHECK_LOGS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" CELL_MODELS=$(CELL_MODELS) \
+	    scripts/reset_known.sh $(CHECKS_DIR)/reset 2>&1 | tee $(CHECK_LOGS)/reset.log
+
+# SLVT share of the standard cells
+check-slvt:
+	@mkdir -p $(CHECK_LOGS)
+	python3 scripts/slvt_share.py --netlist $(CHECK_NETLIST) --limit $(SLVT_LIMIT_PCT) 2>&1 | tee $(CHECK_LOGS)/slvt.log
+
+# trellis loop at the slow corner
+check-loop:
+	@mkdir -p $(CHECK_LOGS)
+	LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_REPORT=$(CHECKS_DIR)/loop.rpt \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/loop_timing.tcl 2>&1 | tee $(CHECK_LOGS)/loop.log
+	@grep -q "^loop_timing: pass" $(CHECK_LOGS)/loop.log
+
+# outline, utilization and pins
+# The floorplan check covers the core, utilization, keep-outs and pin sides.
+# The outline script adds the die and the pin order of the interface document.
+check-outline:
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_DESIGN=$(CHECK_ODB) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_LOGS)/floorplan.log; \
+	floorplan=$$?; \
+	python3 scripts/check_outline.py --def $(CHECK_DEF) --interface doc/interface.rst 2>&1 | tee $(CHECK_LOGS)/outline.log; \
+	outline=$$?; \
+	test $$floorplan -eq 0 -a $$outline -eq 0
+
+# every check, each run even when another fails
+checks:
+	@passed=""; failed=""; \
+	for check in $(CHECKS); do \
+	    echo "checks: $$check"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check; then passed="$$passed $$check"; \
+	    else failed="$$failed $$check"; fi; \
+	    echo "checks: $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "checks passed:$${passed:- none}"; \
+	echo "checks failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# full sign-off from the sources
+# Run it in a clean checkout, or after clean-flow, so that every result is
+# built again.
+signoff:
+	@failed=""; \
+	echo "signoff: building the layout and its GDS"; \
+	$(MAKE) --no-print-directory finish gds || failed="$$failed layout"; \
+	echo "signoff: running the sign-off command"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	echo "signoff: running the project's checks"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# bad inputs
+# Each bad input must fail its check with the fault that it carries.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+CASES := tests/cases/checks
+
+checks-selftest: $(CELL_MODELS)
+	@mkdir -p $(SELFTEST_DIR)
+	@missed=0; \
+	expect() { \
+	    name=$$1; pattern=$$2; shift 2; \
+	    log=$(SELFTEST_DIR)/$$name.log; \
+	    echo "selftest: $$name"; \
+	    if "$$@" > $$log 2>&1; then echo "  not caught (see $$log)"; missed=$$((missed + 1)); \
+	    elif ! grep -qE "$$pattern" $$log; then echo "  failed without the expected fault (see $$log)"; missed=$$((missed + 1)); \
+	    else grep -E "$$pattern" $$log | head -3 | sed 's/^/  /'; fi; \
+	}; \
+	python3 $(CASES)/scan_cut.py $(CHECK_NETLIST) $(SELFTEST_DIR)/scan_cut.v; \
+	expect scan_cut "^FAIL chain [0-9]+ breaks" \
+	    python3 scripts/scan_shift.py --netlist $(SELFTEST_DIR)/scan_cut.v --cells $(CELL_MODELS) \
+	    --models $(SRAM_MODELS) --work $(SELFTEST_DIR)/scan_cut --jobs $(CHECK_THREADS); \
+	python3 $(CASES)/scan_enable_low.py $(CHECK_NETLIST) $(SELFTEST_DIR)/scan_enable_low.v; \
+	expect scan_enable_low "^FAIL chain [0-9]+: " \
+	    python3 scripts/scan_shift.py --netlist $(SELFTEST_DIR)/scan_enable_low.v --cells $(CELL_MODELS) \
+	    --models $(SRAM_MODELS) --work $(SELFTEST_DIR)/scan_enable_low --jobs $(CHECK_THREADS); \
+	expect reset_dropped "FAIL at .*apb_pslverr x" \
+	    env FOUR_STATE_SIM="$(FOUR_STATE_SIM)" CELL_MODELS=$(CELL_MODELS) \
+	    scripts/reset_known.sh $(SELFTEST_DIR)/reset_dropped $(CASES)/reset_dropped.patch; \
+	python3 $(CASES)/slvt_over.py $(CHECK_NETLIST) $(SELFTEST_DIR)/slvt_over.v; \
+	expect slvt_over "^slvt_share: FAIL .* is over" \
+	    python3 scripts/slvt_share.py --netlist $(SELFTEST_DIR)/slvt_over.v --limit $(SLVT_LIMIT_PCT); \
+	expect loop_period_500ps "FAIL [1-9][0-9]* pairs without positive slack" \
+	    env LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_EXTRA=$(CASES)/loop_period_500ps.tcl \
+	    LOOP_REPORT=$(SELFTEST_DIR)/loop_period_500ps.rpt \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/loop_timing.tcl; \
+	expect loop_multicycle "FAIL .*, [1-9][0-9]* under exceptions" \
+	    env LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_EXTRA=$(CASES)/loop_multicycle.tcl \
+	    LOOP_REPORT=$(SELFTEST_DIR)/loop_multicycle.rpt \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/loop_timing.tcl; \
+	python3 $(CASES)/pins_swapped.py $(CHECK_DEF) $(SELFTEST_DIR)/pins_swapped.def; \
+	expect pins_swapped "^  (coef|res)_data\[[0-9]+\] is out of order" \
+	    python3 scripts/check_outline.py --def $(SELFTEST_DIR)/pins_swapped.def --interface doc/interface.rst; \
+	if [ $$missed -ne 0 ]; then echo "selftest: $$missed bad inputs not caught"; exit 1; fi; \
+	echo "selftest: every bad input was caught"
