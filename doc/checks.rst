@@ -1,0 +1,242 @@
+Project checks
+==============
+
+The sign-off command judges most of the block: the bench on RTL and
+netlists, equivalence, crossings, timing in both modes, the layout, the
+power grid and the decks. A few targets of the specification are not among
+its checks, and short scripts in ``scripts/`` cover them. ``make signoff``
+runs them on the final layout after the command, and each is also a make
+target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - limit
+     - input
+   * - scan shift through every chain
+     - ``check-scan``
+     - every chain passes a pattern after exactly its length, with its polarity
+     - netlist
+   * - known control outputs after reset
+     - ``check-reset``
+     - ``coef_ready``, ``res_valid``, ``apb_pready`` and ``apb_pslverr`` never unknown after reset
+     - RTL
+   * - SLVT share
+     - ``check-slvt``
+     - at most 25% of the standard cells
+     - netlist
+   * - trellis loop
+     - ``check-loop``
+     - positive setup slack on every loop path at SS, and no exception on any
+     - DEF and SPEF
+   * - outline and pins
+     - ``check-outline``
+     - 2:1 die within a row height, utilization, pin sides and pin order
+     - database and DEF
+
+Running the checks
+------------------
+
+``make checks`` runs all five, goes on when one fails, prints the run time
+of each and a summary, and fails if any check failed. ``make signoff``
+builds the layout and its GDS with the flow's ``finish`` and ``gds``
+targets, runs ``signoff run signoff/rdoq.toml`` with its results in
+``build/signoff/full/``, and then runs ``make checks``. It prints which of
+the three steps failed and fails if any did. Run it in a clean checkout,
+or after ``make clean-flow``, so that every result is built again.
+
+By default each check reads the final layout in ``build/flow/results/``
+(``6_final.v``, ``6_final.def``, ``6_final.odb``) and the slow corner's
+parasitics that sign-off extracted (``build/signoff/full/parasitics/SS.spef``).
+To check the placed design while the layout goes on, copy its results and
+point the checks at them, with an empty SPEF so that the loop is timed
+from estimated parasitics:
+
+.. code-block:: sh
+
+   make checks CHECK_RESULTS=build/checks/placed CHECK_STAGE=3_place CHECK_SPEF=
+
+``CHECK_NETLIST``, ``CHECK_DEF``, ``CHECK_ODB`` and ``CHECK_SPEF`` name
+single files. Logs go to ``build/checks/logs/`` and every check prints a
+line starting with ``FAIL`` for each fault. A missing input, a tool that
+stops or a result that cannot be read fails the check.
+
+``make checks-selftest`` runs each check on a bad input made from the same
+layout and passes only if every one is caught with the fault that it
+carries. The bad inputs are in ``tests/cases/checks/``.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` traces the chains in the netlist from each
+``scan_out[k]`` back through buffers, inverters and the ``SI`` pins of the
+scan flops to ``scan_in[k]``. Each chain must end on its own scan input,
+chains 0 to 6 must be clocked by ``clk`` and chain 7 by ``pclk``, and every
+scan flop must lie on exactly one chain. The lengths found are handed to
+``scripts/scan_shift_tb.sv``, which runs the netlist in Verilator with
+``scan_en`` at 1 and both clocks at 10 ns. A random pattern is shifted into
+every chain at once for the longest chain's length plus 64 cycles, and each
+output must repeat its input exactly the chain's length later. Each
+``SDFH`` flop drives ``QN``, so a chain of odd length inverts. On a
+mismatch the testbench reports the delay and polarity at which the output
+does follow the input, if any.
+
+The cell models are written at run time into ``build/checks/cells/``
+from the slow corner's Liberty, by Yosys's ``read_liberty``. That leaves
+out the integrated clock gates, whose model ``scripts/cell_models.py``
+writes from the Liberty's clock gate pin attributes. The SRAMs use the
+project's models in ``tb/models/``. Tap, fill and decap cells get empty
+modules.
+
+The check shows that every chain shifts. It does not test capture, the
+clock gates' enables in functional mode, or timing, which sign-off's
+``shift`` mode covers.
+
+Known outputs after reset
+-------------------------
+
+``scripts/reset_known.sh`` runs ``scripts/reset_known_tb.sv`` on the RTL in
+the four-state simulator, with the clock gate models of the scan check and
+the SRAM models. Every register starts unknown and both lanes stay idle:
+no beat is offered and no APB access is made, so the lanes' clock gates
+open only through the core reset (design review R3). Each reset is held
+low for exactly its minimum length, 4 rising edges of ``pclk`` and 8 of
+``clk``. Three runs differ in the ``pclk`` phase and in when ``presetn``
+starts against ``rst_n``: together, 25 ns later and 25 ns earlier. From the
+release of both resets, the four control outputs are sampled at 400 edges
+of ``clk`` and the matching edges of ``pclk``, and any unknown bit fails.
+
+The data outputs (``res_data``, ``apb_prdata``) are not checked, because
+they are undefined until a transfer. The netlist is not run here, because
+sign-off runs the bench on it from random starts.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the standard cells of the netlist whose
+master ends in ``_SL`` against all standard cells that have signal pins.
+Tap, fill and decap cells do no logic and are left out, and so are the
+SRAMs. The share must not exceed 25%.
+
+Trellis loop
+------------
+
+``scripts/loop_timing.tcl`` runs in OpenROAD on the DEF with the slow
+corner's LVT and SLVT Liberty, the SRAMs' Liberty, and
+``constraints/rdoq.sdc`` in the ``func`` mode, which holds ``scan_en`` at
+0 and applies the 5% OCV derates. On the final layout it reads the SPEF
+and propagates the clocks. The loop registers are all flops whose instance
+name contains ``path_metric`` or ``survivor``. Every pair of loop
+registers that a path joins at a ``D`` pin is timed for setup, one start
+register at a time, and the worst path of each pair must have positive
+slack.
+
+To find exceptions, the script reads the constraints with every
+``set_false_path``, ``set_multicycle_path``, ``set_max_delay``,
+``set_min_delay``, ``set_disable_timing`` and ``set_clock_groups`` held
+back. It times every pair, then applies the held commands and times them
+again. A pair whose slack or required time changes, that disappears or
+that becomes untimed is under an exception and fails the check, and so
+does a pair that is untimed without them. The report in
+``build/checks/loop.rpt`` gives the three worst paths and every pair with
+its slack.
+
+Case analysis is kept in both passes, since it sets the mode. Hold is left
+to sign-off, which checks it on every path at both corners.
+
+Outline and pins
+----------------
+
+``check-outline`` runs the flow's ``scripts/check_floorplan.tcl`` in the
+layout tool on the layout's database, which checks the core's aspect,
+utilization (53% to 61% of the core, cells, taps and macros), keep-outs,
+macro orientation, pin sides and order against the flow's pin list, the
+routing layers and the scan chains. ``scripts/check_outline.py`` adds what
+that script does not hold:
+
+- the die, not the core, is a 2:1 rectangle with its long edge
+  horizontal, to within one row height (0.27 um)
+- the pin order is read from the Pin order section of the interface
+  document itself, so that the layout and the document cannot drift
+  apart. The south pins must follow it one by one, west to east. The north
+  groups (``pclk``, ``presetn``, ``apb_*``, ``clk``, ``rst_n``,
+  ``scan_en``, ``scan_in``, ``scan_out``) must follow it group by group,
+  and every signal pin must be named.
+
+Clock slew
+----------
+
+``constraints/rdoq.sdc`` sets no ``set_max_transition -clock_path``, so
+the project measures no clock slew of its own. Sign-off's clock check
+holds the clock pins' slew at the typical corner to its kit limit.
+
+Results
+-------
+
+The checks were run on the placed design, with parasitics estimated from
+placement and ideal clocks, and on the routed layout of the current flow.
+The routed layout's loop was timed with the flow's own extraction
+(``6_final.spef``), because no whole sign-off run has written its SPEF
+yet, so that figure is an estimate until ``make signoff`` repeats it.
+Times include the cell models where a check builds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - placed design
+     - routed layout
+     - run time (routed)
+   * - scan shift
+     - pass
+     - pass: 8 chains of 2,193 (six), 2,190 and 86 flops, 15,434 in all
+     - 6.3 min, nearly all of it building the simulation
+   * - known outputs after reset
+     - pass (RTL)
+     - pass (RTL) in all three runs
+     - 1 s
+   * - SLVT share
+     - pass: 3,498 of 68,121 cells, 5.13%
+     - pass: 4,181 of 75,012 cells, 5.57%
+     - 17 s
+   * - trellis loop
+     - pass: worst slack 19.4 ps
+     - pass: 878 registers, 10,929 pairs, worst slack 43.2 ps (lane 0, ``path_metric_1[0]`` to ``path_metric_0[2]``)
+     - 7.6 min
+   * - outline and pins
+     - fail: die
+     - fail: the die is 329.13 x 166.86 um, 2.30 um taller than half its width. The core (324.81 x 162.54 um), utilization (55.3%), pins and chains pass.
+     - 8 s
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check
+     - fault reported
+   * - ``scan_cut.py``: one flop's ``SI`` tied to 0
+     - scan shift
+     - the chain breaks at that flop, and the flops before it lie on no chain
+   * - ``scan_enable_low.py``: one flop's ``SE`` tied to 0
+     - scan shift
+     - the chain's output follows no delay of its input
+   * - ``reset_dropped.patch``: the APB slave's reset of ``apb_pslverr`` removed
+     - known outputs
+     - ``apb_pslverr`` unknown after reset in every run
+   * - ``slvt_over.py``: every second LVT cell made SLVT
+     - SLVT share
+     - 52.6%, over the limit
+   * - ``loop_period_500ps.tcl``: ``clk`` at 500 ps
+     - trellis loop
+     - pairs without positive slack
+   * - ``loop_multicycle.tcl``: two-cycle setup into one path metric register
+     - trellis loop
+     - pairs under an exception
+   * - ``pins_swapped.py``: ``coef_data[0]`` and ``coef_data[1]`` swapped
+     - outline and pins
+     - ``coef_data[1]`` out of order
