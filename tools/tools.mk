@@ -8,3 +8,6 @@ PNR_HOOKS := $(CURDIR)/tools/hooks
 SIM := poppy
 EQUIV := eqcheck
 EQUIV_JOB := tools/equiv.sh
+
+# four-state simulation of the project checks
+FOUR_STATE_SIM = $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS)
