@@ -20,8 +20,6 @@ CELL_MODELS := $(CHECKS_DIR)/cells/cells.v
 SLVT_LIMIT_PCT := 25
 CHECK_LOGS := $(CHECKS_DIR)/logs
 
-# The four-state run takes the simulator's own thread options.
-FOUR_STATE_SIM ?= $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS)
 
 CHECKS := check-scan check-reset check-slvt check-loop check-outline
 
