@@ -38,12 +38,15 @@ set site [$plain_flop getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set margin [flow::env CORE_MARGIN]
+# The die, margins included, is the 2:1 rectangle, so the core is one margin
+# lower than half its width. Solve the core's area for its width.
+set linear [expr {2 * $margin * ($aspect - 1)}]
+set core_width [snap [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect)}] $site_width]
 # Once the RTL is frozen, CORE_WIDTH fixes the outline.
-set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
 if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
     set core_width [snap $::env(CORE_WIDTH) $site_width]
 }
-set core_height [snap [expr {$core_width * $aspect}] $row_height]
+set core_height [snap [expr {$aspect * $core_width + $linear}] $row_height]
 puts [format "core: %.1f um2 of cells, %.1f um2 of macros, %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site [$site getName] \

@@ -30,13 +30,14 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # outline
-set width [microns [$core dx]]
-set height [microns [$core dy]]
-set aspect [expr {$height / $width}]
-if {abs($aspect - [flow::env CORE_ASPECT]) > 0.01 * [flow::env CORE_ASPECT]} {
-    fault [format "core is %.2f x %.2f um, aspect %.3f instead of %s" $width $height $aspect [flow::env CORE_ASPECT]]
+# The die is the 2:1 rectangle, to within a row.
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+if {abs($height - [flow::env CORE_ASPECT] * $width) > $row_height} {
+    fault [format "die is %.2f x %.2f um, not %s of its width high" $width $height [flow::env CORE_ASPECT]]
 } else {
-    pass [format "outline: core %.2f x %.2f um, long edge horizontal" $width $height]
+    pass [format "outline: die %.2f x %.2f um, long edge horizontal" $width $height]
 }
 
 # utilization
