@@ -92,3 +92,9 @@ scheme = "qualified"
 from = ["u_core_registers.response_data", "u_core_registers.response_error"]
 to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
 reason = "the response word is loaded when a request starts, no later than the acknowledge toggle flips, and holds until the next request, and the APB side takes it only after u_acknowledge_sync shows the new toggle"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address and every register is a 32-bit word, so bits 1:0 are ignored, as the interface document states for the APB ports"
