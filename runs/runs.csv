@@ -1,0 +1,8 @@
+run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,route_violations,logic_cells,cell_area_um2,core_pct,signoff,record
+layout-1,471931f,cts,38.1,0,15.0,,,,,55.7,not run,layout_first.rst
+layout-2,471931f,route (stopped at fill),43.6,0,10.0,0,0 + 8 macro,,,55.3,not run,layout_first.rst
+layout-3,471931f,final,42.8,0,5.1,0,0 + 8 macro,,,55.3,"slack pass, electrical and clocks fail",layout_first.rst
+layout-4,471931f,final,42.9,0,8.1,0,0 + 8 macro,75012,11598,55.0,"whole run stopped in drc, netlist older than the bench",layout_first.rst
+layout-4a,471931f,route,42.9,0,7.3,0,0,,,,not run (abutted macros in a scratch floorplan),layout_first.rst
+layout-5,471931f,final,28.5,0,11.6,0,0 + 8 macro,75530,11623,55.1,not run,layout_first.rst
+layout-6,0db9efe,final,43.9,0,12.4,0,0 + 8 macro,74728,11574,55.0,whole run started,layout_first.rst
