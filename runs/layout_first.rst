@@ -97,8 +97,10 @@ windows, these rules beyond the stock list had markers: ``M4.S.2`` (70),
 ``M5.W.5`` (4), ``M2.S.2`` (2) and ``M2.S.6`` (2). Their causes have not
 been traced yet.
 
-Layout-6 was rebuilt from synthesis on the current RTL, and a whole run on
-it has been started.
+Layout-6 was rebuilt from synthesis on the current RTL. Its whole run was
+stopped when the floorplan changed to a 2:1 die, and layout-7 was built on
+that floorplan (core 327.02 x 161.46 um). A whole run on layout-7 has been
+started.
 
 Results
 -------
@@ -129,11 +131,17 @@ Results
      - +12.4
      - 74,728
      - 4,195 at the tree, 713 at global routing, 1,853 changed in the routed repair
+     - stopped
+   * - layout-7
+     - +42.1
+     - +12.2
+     - 75,159
+     - 4,100 at the tree, 650 at global routing, 1,840 changed in the routed repair
      - started
 
 Setup and hold are the flow's figures on extracted wires, with both corners
-loaded. Of the cells that repair added on layout-6, 205 stand in chains
-ahead of SRAM inputs (169 at the tree, 36 at global routing).
+loaded. Of the cells that repair added on layout-7, 221 stand in chains
+ahead of SRAM inputs (189 at the tree, 32 at global routing).
 
 Not checked
 -----------
