@@ -179,10 +179,12 @@ set row_y [snap_down [expr {$y1 - $macro_height}] $macro_grid]
 
 set west_a $x0
 set west_b [snap [expr {$west_a + $macro_width + $pair_channel}] $site_width $x0]
-set west_c [expr {$west_b + ceil($macro_width / $site_width) * $site_width}]
+# The coefficient buffer abuts cost SRAM B back to back. A gap of less than
+# a wire spacing between them would leave spacing faults on M1 to M4.
+set west_c [expr {$west_b + $macro_width}]
 set east_a [snap_down [expr {$x1 - $macro_width}] $site_width $x0]
 set east_b [snap_down [expr {$east_a - $pair_channel - $macro_width}] $site_width $x0]
-set east_c [snap_down [expr {$east_b - $macro_width}] $site_width $x0]
+set east_c [expr {$east_b - $macro_width}]
 set gap [expr {$east_c - $west_c - $macro_width}]
 puts [format "macro row: centre gap %.2f um between the coefficient buffers" $gap]
 if {$gap < 2 * $coefficient_channel + [flow::env CENTRE_COLUMN]} {
