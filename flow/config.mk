@@ -28,12 +28,13 @@ SDC_FILE := constraints/rdoq.sdc
 
 
 # floorplan
-# The core is a 2:1 rectangle at 53% utilization of cells and macros. The
-# margin and the macro grid are multiples of both the row height and the M4
+# The die is a 2:1 rectangle, and the core was sized at 53% utilization of
+# cells and macros. The outline is frozen with the RTL: the core width below
+# gives a die of 331.34 x 165.78 um. The margin and the macro grid are multiples of both the row height and the M4
 # pitch, so that macro pins land on tracks.
 CORE_UTILIZATION := 53
 CORE_ASPECT := 0.5
-CORE_WIDTH ?=
+CORE_WIDTH ?= 327.02
 CORE_MARGIN := 2.16
 MACRO_GRID := 2.16
 MACRO_HALO := 2
