@@ -73,7 +73,11 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
 # views for the integrator
 # Each timing model is written in a session of its own corner.
 HANDOFF_DIR := $(FLOW_DIR)/handoff
-handoff: $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_DIR)/rdoq.gds
+handoff: $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_DIR)/rdoq.gds $(HANDOFF_DIR)/rdoq_pins.txt
+
+$(HANDOFF_DIR)/rdoq_pins.txt: $(RESULTS_DIR)/6_final.odb flow/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/pin_order.py $(RESULTS_DIR)/6_final.def > $@
 
 $(HANDOFF_DIR)/rdoq_%.lib: $(RESULTS_DIR)/6_final.odb flow/handoff.tcl
 	@mkdir -p $(LOGS_DIR)

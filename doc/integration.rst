@@ -11,7 +11,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. Nothing in that folder is committed.
+``build/flow/handoff/``. Nothing in that folder is committed.
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +21,25 @@ Hand-off views
      - use
    * - layout
      - ``rdoq.gds``
-     - merged GDS with the kit's cells and the SRAM abstracts as instances
+     - merged GDS with the kit's cells; the SRAMs stay as abstracts
    * - abstract
      - ``rdoq.lef``
-     - outline, pins on their layers, obstructions up to M7, supply pins on M9
+     - outline, pins on their layers, obstructions, supply pins on M9
    * - netlist
      - ``rdoq.v``
-     - routed netlist with scan stitched
+     - routed netlist with scan stitched, without fill cells
    * - timing models
-     - ``rdoq_ss.lib``, ``rdoq_ff.lib``
-     - one view per corner, each written in a session of its own from the constraints without driving cells
+     - ``rdoq_slow.lib``, ``rdoq_fast.lib``
+     - one view per corner (SS and FF), each written in a session of its own from the constraints without port drivers (``rdoq_model.sdc``)
    * - parasitics
-     - ``rdoq_ss.spef``, ``rdoq_ff.spef``
+     - ``rdoq.spef``
      - extracted from the routed layout
    * - constraints
      - ``rdoq.sdc``
      - the block's own constraints, for reference at the core level
    * - pin order
      - ``rdoq_pins.txt``
-     - the south-edge order of both buses, as written in the interface document
+     - both edges west to east, read from the routed layout
 
 Connection
 ----------
