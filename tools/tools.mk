@@ -11,3 +11,12 @@ EQUIV_JOB := tools/equiv.sh
 
 # four-state simulation of the project checks
 FOUR_STATE_SIM = $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS)
+
+# commands that CI needs on the machine
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad verilator python3
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; for command in $(TOOL_COMMANDS); do \
+	    if ! command -v $$command > /dev/null; then echo "tools: $$command is not installed"; missing=1; fi; \
+	done; test $$missing -eq 0
