@@ -8,6 +8,8 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 
+.DEFAULT_GOAL := gds
+
 FLOW_DIR ?= build/flow
 THREADS ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
