@@ -74,6 +74,23 @@ power and the IR drop are estimates, and the power's activity comes from a
 run without cell delays, so glitch power is left out. The IR drop feeds each rail at the block's own pins, with ideal
 supplies above them; the core's share of the 3% comes on top.
 
+Record run
+----------
+
+A second whole run on the same layout wrote the record of figures
+(``runs/signoff.csv``, now committed) and gave the verdict::
+
+    signoff run signoff/rdoq.toml --out build/signoff/record --record -j 8
+    PASS  drc          3 of 3 items passed, 3082 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS rdoq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those above. The DRC deck again ran on 116 of the 578
+windows, with no marker beyond the stock rules.
+
+Project checks
+--------------
+
 The project's own checks on the same layout all passed: the scan shift
 through the eight chains (2,192 flops in each ``clk`` chain, 86 on
 ``pclk``), the four-state reset simulation, the SLVT share (5.08% of
