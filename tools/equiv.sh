@@ -10,6 +10,7 @@ set -euo pipefail
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
 work=$(realpath -m "$3")
+root=$(pwd)
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -24,7 +25,7 @@ done
 
 echo "equiv: writing the reference from the RTL"
 gatesyn ref --top "$DESIGN_NAME" "${libs[@]}" --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}"
+    --findings "$work/in/findings.txt" --json "$work/ref.json" -o "$work/in/ref.v" "${rtl[@]}"
 
 # The scan outputs exist only in the netlist, so they become plain wires there.
 echo "equiv: copying the netlist without its scan outputs"
@@ -37,14 +38,15 @@ open(sys.argv[2], "w").write(text)
 PY
 cp -r "$stages" "$work/in/stages"
 
-# An x of the reference (a read past an end, an unset value) may take any
-# value in the netlist, so such findings turn the reference's x into don't care.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
-    golden_x=dont_care
-    echo "equiv: the reference holds x values, so they are taken as don't care:"
-    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | sed 's/^/  /'
+# The reference writes an if/else-if chain with an implicit hold as a
+# parallel mux whose no-match input is x, with a hold mux after it. The
+# netlist must agree whatever that x holds, so the proof runs with x free.
+if grep -qE '^(x|z|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    echo "equiv: the reference holds x values:"
+    grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | sed 's/^/  /'
+    python3 "$root/scripts/trace_x.py" "$work/ref.json" --top "$DESIGN_NAME"
 fi
+golden_x=free
 
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
 cat > "$work/job.yaml" <<YAML
