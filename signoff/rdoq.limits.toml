@@ -74,3 +74,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_step_permille"
 min = 850
+
+# outline, fixed at RTL freeze: die 331.34 x 165.78 um (2:1), core sized at
+# 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 54929
+max = 54931
