@@ -23,34 +23,114 @@ read_db [flow::result 6_final.odb]
 
 # read the constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the
-# model, so the top would see hold better than it is.
+# model, so the top would see hold better than it is. Each corner reads its
+# own copy, because the two sessions may run at once and must not read a file
+# that the other is writing.
 set project_sdc [flow::env SDC_FILE]
 set in [open $project_sdc]
 set text [read $in]
 close $in
-set model_sdc [file join $out rdoq_model.sdc]
-set sdc [open $model_sdc w]
+set session_sdc [flow::report handoff_$corner.sdc]
+set sdc [open $session_sdc w]
 foreach line [split $text \n] {
     if {![string match "set_driving_cell *" [string trim $line]]} {
         puts $sdc $line
     }
 }
 close $sdc
-set ::env(SDC_FILE) $model_sdc
+set ::env(SDC_FILE) $session_sdc
 flow::read_built_constraints
-read_spef [flow::result 6_final.spef]
+
+# read the parasitics of this corner
+# HANDOFF_SPEF names sign-off's extraction of the corner. Without it the
+# flow's own extraction serves both corners.
+set spef [flow::env HANDOFF_SPEF [flow::result 6_final.spef]]
+read_spef $spef
+puts "handoff: $corner parasitics from $spef"
+
+# stop on nets that the parasitics miss
+# A net missing from the file is timed without wire, so a file from another
+# database would give a model that is too fast. Drivers of nets without loads
+# (unread inputs, unused adder outputs) have no wire to annotate.
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    flow::fail "cannot read the report of parasitic annotation"
+}
+set block [ord::get_db_block]
+set missing {}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend missing $name
+            continue
+        }
+        set net [$bterm getNet]
+    } else {
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            lappend missing $name
+            continue
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    if {$loads > 0} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] || $partial > 0} {
+    flow::fail "[llength $missing] loaded drivers and $partial partly annotated drivers lack parasitics in $spef, such as [lindex $missing 0]"
+}
+puts "handoff: $unannotated drivers without parasitics, none with a load"
 
 # write the timing model
 write_timing_model -library_name rdoq_$corner [file join $out rdoq_$corner.lib]
 puts "handoff: wrote rdoq_$corner.lib"
 
 # write the corner-free views once
-# The netlist leaves out the fill, which carries no logic.
+# The parasitics view is the file that the slow model was timed with. The
+# netlist leaves out fill and taps, which carry no logic and have no timing
+# view, so that it links from Liberty alone.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers [file join $out rdoq.lef]
-    file copy -force [flow::result 6_final.spef] [file join $out rdoq.spef]
+    file copy -force $spef [file join $out rdoq.spef]
     file copy -force $project_sdc [file join $out rdoq.sdc]
     remove_fillers
-    write_verilog [file join $out rdoq.v]
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical [file join $out rdoq.v]
     puts "handoff: wrote rdoq.lef, rdoq.v, rdoq.spef and rdoq.sdc"
 }
+file copy -force $session_sdc [file join $out rdoq_model.sdc]
+
+# note what this session read
+# The manifest of the views holds each view to these files.
+set inputs [open [flow::report handoff_$corner.inputs] w]
+foreach {role path} [list database [flow::result 6_final.odb] parasitics $spef constraints $project_sdc] {
+    puts $inputs [list $role [file normalize $path] [file size $path] [file mtime $path]]
+}
+puts $inputs [list mode [flow::env SIGNOFF_MODE flow]]
+close $inputs

@@ -1,0 +1,140 @@
+# rdoq hand-off read-back
+
+# The Makefile may include this file ahead of its own settings, so the
+# folders get the Makefile's values here as well.
+FLOW_DIR ?= build/flow
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+RESULTS_DIR ?= $(FLOW_DIR)/results
+REPORTS_DIR ?= $(FLOW_DIR)/reports
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_LOGS := $(HANDOFF_CHECK_DIR)/logs
+STA ?= sta
+
+# parasitics of the timing models
+# Give HANDOFF_PARASITICS the folder of sign-off's extraction (SS.spef and
+# FF.spef) to time each model with its own corner's file. Left empty, both
+# models take the flow's 6_final.spef.
+HANDOFF_PARASITICS ?=
+HANDOFF_SPEF_slow = $(if $(HANDOFF_PARASITICS),$(HANDOFF_PARASITICS)/SS.spef)
+HANDOFF_SPEF_fast = $(if $(HANDOFF_PARASITICS),$(HANDOFF_PARASITICS)/FF.spef)
+
+HANDOFF_SUPPLY_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN_NAME).limits.toml", "rb"))["routing"]["top_supply_layer"])' 2>/dev/null)
+HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF_DIR) --results $(RESULTS_DIR) --reports $(REPORTS_DIR) \
+    --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"
+
+# read-back commands, each on the view given
+handoff_lef = env HANDOFF_LEF=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) \
+    $(PNR) scripts/handoff_lef.tcl
+handoff_liberty = python3 scripts/handoff_liberty.py --slow $(1) --fast $(2) --def $(RESULTS_DIR)/6_final.def \
+    --config signoff/$(DESIGN_NAME).toml --cell $(DESIGN_NAME) --sta $(STA) --work $(3)
+handoff_netlist = env HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def $(PNR) scripts/handoff_netlist.tcl
+handoff_pins = python3 scripts/handoff_pins.py --pins $(1) --interface doc/interface.rst --def $(RESULTS_DIR)/6_final.def
+handoff_manifest = python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) $(1)
+
+HANDOFF_CHECKS := lef liberty netlist pins manifest
+
+.PHONY: handoff-manifest handoff-check handoff-selftest handoff-budgets $(addprefix check-handoff-,$(HANDOFF_CHECKS))
+
+# manifest of the views
+handoff: $(HANDOFF_DIR)/MANIFEST
+handoff-manifest: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_DIR)/rdoq.gds \
+        $(HANDOFF_DIR)/rdoq_pins.txt scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py write $(HANDOFF_MANIFEST_ARGS)
+
+# each read-back alone
+check-handoff-lef:
+	@mkdir -p $(HANDOFF_LOGS)
+	set -o pipefail; $(call handoff_lef,$(HANDOFF_DIR)/rdoq.lef) 2>&1 | tee $(HANDOFF_LOGS)/lef.log
+
+check-handoff-liberty:
+	@mkdir -p $(HANDOFF_LOGS)
+	set -o pipefail; $(call handoff_liberty,$(HANDOFF_DIR)/rdoq_slow.lib,$(HANDOFF_DIR)/rdoq_fast.lib,$(HANDOFF_CHECK_DIR)/liberty) \
+	    2>&1 | tee $(HANDOFF_LOGS)/liberty.log
+
+check-handoff-netlist:
+	@mkdir -p $(HANDOFF_LOGS)
+	set -o pipefail; $(call handoff_netlist,$(HANDOFF_DIR)/rdoq.v) 2>&1 | tee $(HANDOFF_LOGS)/netlist.log
+
+check-handoff-pins:
+	@mkdir -p $(HANDOFF_LOGS)
+	set -o pipefail; $(call handoff_pins,$(HANDOFF_DIR)/rdoq_pins.txt) 2>&1 | tee $(HANDOFF_LOGS)/pins.log
+
+check-handoff-manifest:
+	@mkdir -p $(HANDOFF_LOGS)
+	set -o pipefail; $(call handoff_manifest) 2>&1 | tee $(HANDOFF_LOGS)/manifest.log
+
+# every read-back, each run even when another fails
+# The checks run in this recipe rather than through a second make, so that
+# they also run where this file is given with -f beside the Makefile.
+handoff-check:
+	@mkdir -p $(HANDOFF_LOGS); \
+	set -o pipefail; passed=""; failed=""; \
+	run() { \
+	    name=$$1; shift; \
+	    echo "handoff-check: $$name"; \
+	    if "$$@" 2>&1 | tee $(HANDOFF_LOGS)/$$name.log; then passed="$$passed $$name"; \
+	    else failed="$$failed $$name"; fi; \
+	}; \
+	run lef $(call handoff_lef,$(HANDOFF_DIR)/rdoq.lef); \
+	run liberty $(call handoff_liberty,$(HANDOFF_DIR)/rdoq_slow.lib,$(HANDOFF_DIR)/rdoq_fast.lib,$(HANDOFF_CHECK_DIR)/liberty); \
+	run netlist $(call handoff_netlist,$(HANDOFF_DIR)/rdoq.v); \
+	run pins $(call handoff_pins,$(HANDOFF_DIR)/rdoq_pins.txt); \
+	run manifest $(call handoff_manifest); \
+	echo "handoff-check: $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed$${failed:+ (}$${failed# }$${failed:+)}"; \
+	test -z "$$failed"
+
+# damaged views
+# Each damaged view must fail its read-back with the fault that it carries.
+# A read-back that stops before judging gives no such line, and counts as
+# not caught.
+HANDOFF_SELFTEST := $(HANDOFF_CHECK_DIR)/selftest
+HANDOFF_CASES := tests/cases/handoff
+
+handoff-selftest:
+	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST); \
+	missed=0; \
+	expect() { \
+	    name=$$1; pattern=$$2; shift 2; \
+	    log=$(HANDOFF_SELFTEST)/$$name.log; \
+	    echo "handoff-selftest: $$name"; \
+	    if "$$@" > $$log 2>&1; then echo "  not caught (see $$log)"; missed=$$((missed + 1)); \
+	    elif ! grep -qE "$$pattern" $$log; then echo "  failed without the expected fault (see $$log)"; missed=$$((missed + 1)); \
+	    else grep -E "$$pattern" $$log | head -3 | sed 's/^/  /'; fi; \
+	}; \
+	python3 $(HANDOFF_CASES)/lef_pin_moved.py $(HANDOFF_DIR)/rdoq.lef $(HANDOFF_SELFTEST)/lef_pin_moved.lef; \
+	expect lef_pin_moved "^FAIL coef_data\[5\] is 2\.160 um from its place in the layout" \
+	    $(call handoff_lef,$(HANDOFF_SELFTEST)/lef_pin_moved.lef); \
+	python3 $(HANDOFF_CASES)/arc_removed.py $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_SELFTEST)/arc_removed.lib; \
+	expect arc_removed "^FAIL arc_removed\.lib: coef_data\[17\] lacks setup against clk" \
+	    $(call handoff_liberty,$(HANDOFF_SELFTEST)/arc_removed.lib,$(HANDOFF_DIR)/rdoq_fast.lib,$(HANDOFF_SELFTEST)/arc_removed); \
+	python3 $(HANDOFF_CASES)/cell_unknown.py $(HANDOFF_DIR)/rdoq.v $(HANDOFF_SELFTEST)/cell_unknown.v; \
+	expect cell_unknown "^FAIL the netlist does not link: .*SDFHx1_ASAP7_75t_Q" \
+	    $(call handoff_netlist,$(HANDOFF_SELFTEST)/cell_unknown.v); \
+	python3 $(HANDOFF_CASES)/pins_swapped.py $(HANDOFF_DIR)/rdoq_pins.txt $(HANDOFF_SELFTEST)/pins_swapped.txt; \
+	expect pins_swapped "^FAIL south pin [0-9]+ is res_data\[11\], the interface document has res_data\[10\]" \
+	    $(call handoff_pins,$(HANDOFF_SELFTEST)/pins_swapped.txt); \
+	$(HANDOFF_CASES)/stale_database.sh $(RESULTS_DIR) $(HANDOFF_SELFTEST)/stale_results; \
+	expect stale_database "^FAIL rdoq_slow\.lib is stale: built from database sha256" \
+	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_DIR) --results $(HANDOFF_SELFTEST)/stale_results \
+	    --reports $(REPORTS_DIR) --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"; \
+	$(HANDOFF_CASES)/view_missing.sh $(HANDOFF_DIR) $(HANDOFF_SELFTEST)/view_missing; \
+	expect view_missing "^FAIL rdoq\.v is missing or empty" \
+	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_SELFTEST)/view_missing --results $(RESULTS_DIR) \
+	    --reports $(REPORTS_DIR) --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"; \
+	rm -f $(HANDOFF_SELFTEST)/*.lef $(HANDOFF_SELFTEST)/*.lib $(HANDOFF_SELFTEST)/*.v; \
+	if [ $$missed -ne 0 ]; then echo "handoff-selftest: $$missed damaged views not caught"; exit 1; fi; \
+	echo "handoff-selftest: every damaged view was caught"
+
+# port budgets that the models give, for the integration notes
+# The data slew is about what the constraints' port driver (BUFx4) gives into a
+# short wire at SS, and the clock slew stays under the block's own limit of 60 ps.
+HANDOFF_SLEW ?= 20
+HANDOFF_CLOCK_SLEW ?= 40
+HANDOFF_LOAD ?= 10
+
+handoff-budgets:
+	python3 scripts/handoff_budgets.py --slow $(HANDOFF_DIR)/rdoq_slow.lib --fast $(HANDOFF_DIR)/rdoq_fast.lib \
+	    --cell $(DESIGN_NAME) --limits signoff/$(DESIGN_NAME).limits.toml \
+	    --slew $(HANDOFF_SLEW) --clock-slew $(HANDOFF_CLOCK_SLEW) --load $(HANDOFF_LOAD)
