@@ -1,45 +1,108 @@
 Integration notes
 =================
 
-``rdoq`` is delivered as a flat hard macro for the encoder core. One copy
-sits beside each core's transform-quantization partition, and the
-coefficient and result buses run straight between the two. This document
-tells you what the core's integrator receives, how the block is connected,
-and what it assumes of its neighbours.
+``rdoq`` is delivered as a flat hard macro for the encoder core, with a
+die of 331.344 x 165.780 um. One copy sits beside each core's
+transform-quantization partition, and the coefficient and result buses
+run straight between the two. This document tells you what the core's
+integrator receives, how the block is connected, and what it assumes of
+its neighbours.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/flow/handoff/``. Nothing in that folder is committed.
+The views come from one run of the flow, the release run (``layout-N``),
+and are built into ``build/flow/handoff/`` by ``make handoff``. Nothing in
+that folder is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - corner
      - use
    * - layout
      - ``rdoq.gds``
+     -
      - merged GDS with the kit's cells; the SRAMs stay as abstracts
    * - abstract
      - ``rdoq.lef``
-     - outline, pins on their layers, obstructions, supply pins on M9
+     -
+     - outline, signal pins on M5, supply pins on M9, M1 to M9 closed over the die
    * - netlist
      - ``rdoq.v``
-     - routed netlist with scan stitched, without fill cells
-   * - timing models
-     - ``rdoq_slow.lib``, ``rdoq_fast.lib``
-     - one view per corner (SS and FF), each written in a session of its own from the constraints without port drivers (``rdoq_model.sdc``)
+     -
+     - routed netlist with the scan chains stitched, without fill and tap cells
+   * - timing model
+     - ``rdoq_slow.lib``
+     - SS, 0.63 V, 100 C
+     - setup at the core level
+   * - timing model
+     - ``rdoq_fast.lib``
+     - FF, 0.77 V, 0 C
+     - hold at the core level
    * - parasitics
      - ``rdoq.spef``
-     - extracted from the routed layout
+     - SS
+     - the extraction that the slow model was timed with (see Rebuilding the block)
    * - constraints
-     - ``rdoq.sdc``
-     - the block's own constraints, for reference at the core level
+     - ``rdoq.sdc``, ``rdoq_model.sdc``
+     -
+     - the block's own constraints, and the copy without port drivers that the models were written from
    * - pin order
      - ``rdoq_pins.txt``
+     -
      - both edges west to east, read from the routed layout
+   * - manifest
+     - ``MANIFEST``
+     -
+     - size and SHA-256 of each view, its corner and mode, and the SHA-256 of the database, parasitics and constraints it was built from
+
+Each timing model is written in a session that has only its own corner's
+libraries loaded, so the fast model carries the fast clock-to-output.
+Both are written from the flow's form of the constraints, with the
+functional clocks and ``scan_en`` left free, so they carry the shift
+paths as well as the functional ones. For a release, each model is timed
+with sign-off's extraction of its own corner (see Rebuilding the block).
+The SRAMs have a typical view only and are timed with it in both models.
+
+Read each model in a timing session of its own corner. The models give
+the area of the standard cells and SRAMs (28,859 um2), not the outline,
+so take the block's area from the abstract.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - kind
+     - rate or minimum length
+   * - ``clk``
+     - core clock, rising edge
+     - 900 MHz (1,111 ps)
+   * - ``pclk``
+     - APB clock, rising edge, asynchronous to ``clk``
+     - 100 MHz (10 ns)
+   * - ``rst_n``
+     - core reset, active low, asynchronous
+     - 4 cycles of ``pclk`` and 8 of ``clk``
+   * - ``presetn``
+     - APB reset, active low, asynchronous
+     - 4 cycles of ``pclk`` and 8 of ``clk``
+
+Both clocks must run while either reset is asserted, and a reset is held
+for whichever of its two minimum lengths is longer. Each reset enters a
+two-flop synchronizer in each clock domain, so the block handles every
+crossing between the clocks internally. The interface document, section
+Resets, gives what each reset clears and when each port is served again.
+
+In the models, ``clk`` and ``pclk`` carry their minimum period, minimum
+pulse width and clock insertion delay. The resets carry a setup arc
+against both clocks and no hold arc, because each meets only
+synchronizers.
 
 Connection
 ----------
@@ -49,17 +112,130 @@ order of the interface document, section Pin order, so that the 228 wires
 run straight across the abutting edges without crossing. The APB, clock,
 reset and scan pins sit in the centre of the north edge.
 
-``clk`` is the core clock at 900 MHz and ``pclk`` the APB clock at
-100 MHz. They are asynchronous, and the block handles every crossing
-between them internally. Both clocks must run while either reset is
-asserted. Each reset must be held for at least 4 cycles of ``pclk`` and
-8 cycles of ``clk``, whichever is longer.
+Port timing
+-----------
 
 The port budgets are 445 ps on the coefficient and result buses and
 5.0 ns on APB, counted from the mean clock arrival at the port registers.
-The block's ports are driven and loaded as the constraints state
-(``BUFx4_ASAP7_75t_L`` and 10 fF); a longer wire at the core level eats
-into those budgets.
+The block's ports are driven and loaded as its constraints state
+(``BUFx4_ASAP7_75t_L`` and 10 fF), so a longer wire at the core level
+eats into those budgets.
+
+The tables below are read from ``rdoq_slow.lib`` and ``rdoq_fast.lib`` of
+the release run (``layout-N``) by ``make handoff-budgets``, at a data slew
+of 20 ps, a clock slew of 40 ps and a load of 10 fF. Every value is
+referred to the block's clock pin, so the clock insertion delay inside the
+block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS, early
+     - SS, late
+     - FF, early
+     - FF, late
+   * - ``clk``
+     - 207.3
+     - 254.3
+     - 124.7
+     - 161.6
+   * - ``pclk``
+     - 52.6
+     - 60.6
+     - 32.8
+     - 38.4
+
+.. list-table:: Input constraints, worst of each bus (ps)
+   :header-rows: 1
+
+   * - inputs
+     - clock
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``coef_valid``, ``coef_data``
+     - ``clk``
+     - 126.3
+     - 160.7
+     - 60.6
+     - 97.5
+   * - ``res_ready``
+     - ``clk``
+     - 186.2
+     - 157.8
+     - 91.7
+     - 99.5
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - 501.0
+     - 0.7
+     - 258.3
+     - 6.7
+
+.. list-table:: Clock to output, worst late and best early of each bus (ps)
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - late, SS
+     - early, SS
+     - late, FF
+     - early, FF
+   * - ``coef_ready``
+     - ``clk``
+     - 577.5
+     - 383.2
+     - 331.4
+     - 212.5
+   * - ``res_valid``, ``res_data``
+     - ``clk``
+     - 478.5
+     - 326.9
+     - 280.3
+     - 188.3
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 242.7
+     - 159.4
+     - 133.6
+     - 91.2
+
+When the core's clock tree clocks the block's clock pin earlier than the
+core's own registers by the block's insertion delay, the block's share of
+the period is the setup value plus the late insertion for an input, and
+the late clock-to-output less the early insertion for an output. Beside
+the 445 ps budget and 33 ps of setup uncertainty, 633 ps of the ``clk``
+period is left for that share, and 4,700 ps of the ``pclk`` period beside
+the 5.0 ns APB budget and 300 ps of uncertainty.
+
+.. list-table:: Share of the period at SS against what the budgets leave (ps)
+   :header-rows: 1
+
+   * - bus
+     - inputs
+     - outputs
+     - left for the block
+   * - ``coef_*``
+     - 380.7
+     - 370.2
+     - 633
+   * - ``res_*``
+     - 440.5
+     - 271.2
+     - 633
+   * - ``apb_*``
+     - 561.6
+     - 190.0
+     - 4,700
+
+For hold, the hold value less the early insertion is at most -25.2 ps on
+any input bus at FF, and the early clock-to-output less the late
+insertion is at least 26.7 ps on any output bus at FF (``res_*``). With
+the budgets' minimum delay of 0 ps on both sides, each holds with the
+10 ps of hold uncertainty. At FF, the models give a minimum period of
+617 ps for ``clk``, and at SS 1,077 ps.
 
 Software
 --------
@@ -72,18 +248,167 @@ contents through both resets, so a table written once stays in force
 until the next frame start.
 
 Check ``ERROR`` at each frame. ``FRAME`` and ``CODE`` mean that the
-partition sent a malformed block; the block's results still arrive, with
+partition sent a malformed block. The block's results still arrive, with
 the recovery that the interface document states.
 
-Power and test
---------------
+Power
+-----
 
-The supply pins are on M9 and must be met by the core's grid at the
-macro's pins. The static IR drop of the block alone is given in the
-README with the run that measured it, so the core can budget its own
-share of the 3% limit.
+The supply pins are the block's top power straps on M9, 1.6 um wide at a
+pitch of 21.6 um, each running from y = 2.151 um to y = 163.629 um.
 
-Scan uses K = 8 chains, 7 on ``clk`` and 1 on ``pclk``. The chains invert
-(the kit's scan flops drive QN), and their order follows placement; the
-routed netlist is the reference for test patterns. Hold ``scan_en`` at 0
-in functional operation.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - left edges (um from the block's origin)
+   * - ``VDD``
+     - 15
+     - 7.96 + 21.6 k, k = 0 to 14
+   * - ``VSS``
+     - 15
+     - 5.36 + 21.6 k, k = 0 to 14
+
+The abstract closes M1 to M9 over the whole die, so the core must reach
+these straps from above, through V9, or lay its own M9 straps exactly on
+them.
+
+The block's static IR drop is 0.92% (6.5 mV) on the last signed-off
+layout (run record Whole sign-off of the layout with the frozen outline).
+That figure takes the activity of the testbench's sustained workload at
+TT, 2.0 mW for each 256x256 SRAM and 0.6 mW for the 256x64 as the
+specification states, and each rail fed at its 15 M9 pins as an ideal
+supply. It rests on the SRAMs' typical views, so it is an estimate. The
+drop of the core's grid up to those pins adds to it, so the core must
+keep its own share within the remaining 2.08% of the 3% limit. The same
+run gives 55.2 mW on the workload at TT (an estimate, 30.4 mW of it in
+the SRAMs), which is about 79 mA at 0.7 V.
+
+Test
+----
+
+Full scan uses the kit's ``SDFH`` flops, stitched by location after
+placement. The routed netlist is the reference for test patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops in each
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 2,192
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 86
+
+Each flop drives ``QN``, so the value held inverts from one flop to the
+next. Every chain has an even length, so ``scan_out[k]`` repeats
+``scan_in[k]`` unchanged, one chain length later. No chain mixes clocks,
+and none ends on a synchronizer's first stage.
+
+In shift mode, ``scan_en`` is held at 1, which also opens the lane clock
+gates through their test enable, and both clocks run at 10 ns. Keep both
+resets released while you shift, as the shift mode assumes. ``scan_in``
+and ``scan_out`` are timed against their own chain's clock with 2 ns (a
+fifth of the period) outside the block on each side, and ``scan_en``
+against ``clk`` with the same budget. The
+functional budgets of the coefficient, result and APB buses also hold in
+shift mode. Hold ``scan_en`` at 0 in functional operation.
+
+The models carry ``scan_en`` with setup and hold arcs against both
+clocks, because the flow's constraints leave it free, and the ``scan_in``
+and ``scan_out`` ports against their own chain's clock. Only the
+functional and shift modes are timed. A capture cycle runs with ``scan_en``
+at 0, under the functional mode's timing.
+
+SRAM timing views
+-----------------
+
+The seven SRAMs (six ``fakeram7_256x256`` and one ``fakeram_256x64``)
+have typical timing views only, and both corners time them with those
+views. The constraints give them a derate of 10% early and late on cell
+delay, twice the 5% on-chip variation of the standard cells, to stand in
+for the missing corners. Every figure that rests on an SRAM's timing or
+power is an estimate. No port path of the block passes through an SRAM,
+because every port is registered at the boundary, so the port timing
+above does not rest on them.
+
+Rebuilding the block
+--------------------
+
+The block builds from its own checkout with these targets, each of which
+builds what it needs first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make synth``
+     - synthesized netlist
+   * - ``make floorplan``, ``make place``, ``make cts``, ``make route``
+     - the layout through detailed routing
+   * - ``make eco``
+     - the routed layout repaired on extracted wires (``5_eco``)
+   * - ``make finish``, ``make gds``
+     - the final database, its extraction and the merged GDS
+   * - ``make handoff``
+     - the views and their manifest
+   * - ``make handoff-check``
+     - every read-back of the views
+   * - ``make signoff``
+     - the whole build from a clean checkout, the sign-off run and the project's checks
+
+The ECO stage (``flow/eco.tcl``) starts from the routed database. It
+extracts the wires, repairs slew, capacitance, setup and hold (with a
+hold margin of 10 ps), places the new and resized cells, routes the nets
+that they touch again, fills and saves ``5_eco``. Extracted wires cost
+hold about 8 ps against the global-route estimate, so the final stage
+starts from the repaired database. ``make finish ECO=0`` takes the routed
+database unrepaired.
+
+For a release, time each model with sign-off's extraction of its own
+corner by giving the folder of the sign-off run's parasitics:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_PARASITICS=build/signoff/full/parasitics
+   make handoff-check HANDOFF_PARASITICS=build/signoff/full/parasitics
+
+The slow model is then timed with ``SS.spef`` and the fast one with
+``FF.spef``. Without the variable both take the flow's own extraction
+(``6_final.spef``). Sign-off's files must come from a run on the same
+final database. The hand-off stops if a loaded net has no parasitics in
+the file, and the manifest records the SHA-256 of the database and of
+each file used, so that a view can be traced to what it was built from.
+
+``make handoff-check`` reads each view back as the core would and runs
+every read-back even when one fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read-back
+   * - abstract
+     - reads in the layout tool with the kit's LEFs; its size equals the die of the final DEF; every signal pin lies on the DEF's edge and layer within 0.01 um; ``VDD`` and ``VSS`` are on M9 with the DEF's shapes; M1 to M9 are closed
+   * - timing models
+     - read in the timing tool without a message; every port of the DEF is present with its direction; each port has exactly its arcs (bus and APB inputs: setup and hold against their clock; outputs: early and late clock-to-output; clocks: period, pulse width and insertion; resets: setup against both clocks; scan ports against their chain's clock, ``scan_en`` against both); the fast clock-to-output lies below the slow one at every table point
+   * - netlist
+     - links in the layout tool with the slow cells and the SRAM views without a message; every instance has a timing view; the SRAMs and the DEF's ports are present
+   * - pin order
+     - equals the interface document's pin order pin for pin on the south edge and group by group on the north edge, and lists every signal pin of the DEF once
+   * - manifest
+     - every view is present, not empty and as recorded, and the database, parasitics and constraints it was built from are unchanged
+
+``make handoff-selftest`` damages a copy of each view (a moved pin, a
+removed arc, an unknown cell, a swapped pair of pins, a database rebuilt
+after the views and a missing view) and passes only if every read-back
+fails on its fault. ``make handoff-budgets`` prints the port timing
+tables of this document from the current models.
