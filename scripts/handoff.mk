@@ -8,7 +8,6 @@ RESULTS_DIR ?= $(FLOW_DIR)/results
 REPORTS_DIR ?= $(FLOW_DIR)/reports
 HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_LOGS := $(HANDOFF_CHECK_DIR)/logs
-STA ?= sta
 
 # parasitics of the timing models
 # Give HANDOFF_PARASITICS the folder of sign-off's extraction (SS.spef and
@@ -26,7 +25,7 @@ HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF_DIR) --results $(RESULTS_DIR) --repo
 handoff_lef = env HANDOFF_LEF=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) \
     $(PNR) scripts/handoff_lef.tcl
 handoff_liberty = python3 scripts/handoff_liberty.py --slow $(1) --fast $(2) --def $(RESULTS_DIR)/6_final.def \
-    --config signoff/$(DESIGN_NAME).toml --cell $(DESIGN_NAME) --sta $(STA) --work $(3)
+    --config signoff/$(DESIGN_NAME).toml --cell $(DESIGN_NAME) --reader "$(PNR) -no_splash" --work $(3)
 handoff_netlist = env HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def $(PNR) scripts/handoff_netlist.tcl
 handoff_pins = python3 scripts/handoff_pins.py --pins $(1) --interface doc/interface.rst --def $(RESULTS_DIR)/6_final.def
 handoff_manifest = python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) $(1)

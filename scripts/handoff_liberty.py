@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shlex
 import re
 import subprocess
 import sys
@@ -43,7 +44,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration with the unread inputs")
     parser.add_argument("--cell", default="rdoq")
-    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--reader", required=True, help="command of the timing tool that runs a Tcl script")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     for path in (args.slow, args.fast, args.def_file, args.config):
@@ -98,7 +99,7 @@ def read_in_tool(args, corner, path, faults):
     log = Path(args.work) / f"read_{corner}.log"
     environment = {"HANDOFF_MODEL": str(path), "HANDOFF_CELL": args.cell}
     try:
-        result = subprocess.run([args.sta, "-no_splash", "-exit", str(script)], capture_output=True, text=True,
+        result = subprocess.run(shlex.split(args.reader) + [str(script)], capture_output=True, text=True,
                                 env={**os.environ, **environment}, timeout=600)
     except (OSError, subprocess.TimeoutExpired) as error:
         faults.append(f"{Path(path).name}: the timing tool did not run ({error})")
