@@ -66,6 +66,10 @@ ASYNC_INPUTS := rst_n presetn
 LAYOUT_THREADS := 8
 SETUP_MARGIN := 0
 HOLD_MARGIN := 10
+# Hold repair may use the kit's delay cells, which the placement bars with the
+# other weak cells. In the area of a BUFx2 they give up to two and a half
+# times its delay.
+export HOLD_CELLS := HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # clock tree
 # The platform estimates clock wires at 51 ohm/um, and M5 has 19.

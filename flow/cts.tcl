@@ -25,10 +25,17 @@ flow::hook cts_options
 clock_tree_synthesis {*}$cts_args
 
 # hang the SRAMs on the register tree
-# Each SRAM gets a leaf buffer of its own, a twin of the leaf buffer nearest
-# its clock pin on the same parent net, so that it is clocked with the
-# registers. Hung on a leaf net instead, the SRAM's long wire slowed the edges
-# of every register on that leaf past the clock slew limit.
+# Each SRAM gets a clock buffer of its own beside the leaf buffer nearest its
+# clock pin. Hung on a leaf net instead, the SRAM's long wire slowed the edges
+# of every register on that leaf past the clock slew limit. The buffer is a
+# twin of the tree buffer one level above that leaf, on the same input net,
+# so that the SRAM is clocked about one buffer ahead of the registers that
+# write it. The 50 ps hold time of the SRAM inputs then needs far less
+# padding, and the setup slack into and out of the SRAMs (over 300 ps at
+# the slow corner) pays for it. The walk up never passes a clock gate. Two
+# levels up, the wires to the SRAMs loaded the lane clock gates' outputs and
+# delayed every register of the lanes.
+set sram_clock_lift 1
 set index 0
 foreach {macro net} $sram_clocks {
     set pin [[$macro findITerm clk] getBBox]
@@ -49,9 +56,15 @@ foreach {macro net} $sram_clocks {
     if {$nearest eq ""} {
         flow::fail "no leaf buffer of the tree on [$net getName] for [$macro getName]"
     }
-    set input [flow::single_input $nearest]
-    set parent [[$nearest findITerm $input] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+    set tap $nearest
+    for {set level 0} {$level < $sram_clock_lift} {incr level} {
+        set above [flow::net_driver [[$tap findITerm [flow::single_input $tap]] getNet]]
+        if {$above eq "" || [flow::single_input $above] eq ""} break
+        set tap $above
+    }
+    set input [flow::single_input $tap]
+    set parent [[$tap findITerm $input] getNet]
+    set buffer [odb::dbInst_create $block [$tap getMaster] sram_clock_buffer_$index]
     set leaf [odb::dbNet_create $block sram_clock_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm $input] connect $parent
@@ -61,13 +74,210 @@ foreach {macro net} $sram_clocks {
     [$macro findITerm clk] connect $leaf
     $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
-    puts [format "sram clock: %s on %s beside %s, %.1f um from the pin" [$macro getName] [$buffer getName] \
-        [$nearest getName] [$block dbuToMicrons $nearest_distance]]
+    puts [format "sram clock: %s on %s beside %s, fed from the input of %s, %.1f um from the pin" [$macro getName] \
+        [$buffer getName] [$nearest getName] [$tap getName] [$block dbuToMicrons $nearest_distance]]
     incr index
 }
 global_connect
 detailed_placement
 report_clock_skew -digits 1
+
+# restitch the scan chains along the tree
+# A hop between flops on different leaves sees the on-chip variation of the
+# whole uncommon clock path as skew, about 12 ps at the fast corner, and
+# needs hold buffers. The chains were ordered by location before the tree
+# existed, so each chain now walks the tree depth first, leaf after leaf, and
+# all but a few hops stay on one leaf net.
+proc tree_flops {net x y} {
+    upvar 1 order order
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend items [list flop $inst {*}[$inst getLocation]]
+        } elseif {[string match ICG* [$master getName]]} {
+            lappend items [list tree [[$inst findITerm GCLK] getNet] {*}[$inst getLocation]]
+        } elseif {![$master isBlock] && ![$master isSequential] && [flow::single_input $inst] ne ""} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend items [list tree [$out getNet] {*}[$inst getLocation]]
+                }
+            }
+        }
+    }
+    while {[llength $items]} {
+        set nearest 0
+        set best -1
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            lassign [lindex $items $i] kind object item_x item_y
+            set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        lassign [lindex $items $nearest] kind object x y
+        set items [lreplace $items $nearest $nearest]
+        if {$kind eq "flop"} {
+            lappend order $object
+        } else {
+            lassign [tree_flops $object $x $y] x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+# Follow a scan input port through its port buffer to the net that feeds the
+# chain, and a scan output port back to the load that the last flop drives.
+proc chain_head {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} {
+            flow::fail "$port reaches [llength $loads] loads on [$net getName], not one"
+        }
+        set load [lindex $loads 0]
+        if {[[$load getMTerm] getName] eq "SI"} { return $net }
+        if {[flow::single_input [$load getInst]] eq ""} {
+            flow::fail "$port meets [[$load getInst] getName] before the first scan flop"
+        }
+        set net [output_net [$load getInst]]
+    }
+}
+
+proc chain_tail {port} {
+    set load [[ord::get_db_block] findBTerm $port]
+    set net [$load getNet]
+    while {[set driver [flow::net_driver $net]] ne "" && [$driver findITerm SI] eq "NULL"} {
+        set load [$driver findITerm [flow::single_input $driver]]
+        set net [$load getNet]
+    }
+    return $load
+}
+
+# Remove buffers that drove scan inputs alone and now drive nothing. The
+# nets that feed the chains from their ports stay.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && ![dict exists $::head_nets [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+        }
+        set driver [flow::net_driver $net]
+        if {$driver eq "" || [$driver findITerm SI] ne "NULL" || [flow::single_input $driver] eq ""} { return }
+        set next [[$driver findITerm [flow::single_input $driver]] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set chain_count [flow::env SCAN_CHAINS]
+set core_chains [expr {$chain_count - 1}]
+set first_stages [flow::first_stages [flow::env ASYNC_INPUTS]]
+foreach clock {clk pclk} {
+    set order {}
+    set port [[$block findBTerm $clock] getNet]
+    set origin [[$block findBTerm $clock] getBBox]
+    tree_flops $port [$origin xMin] [$origin yMin]
+    set ordered($clock) $order
+}
+set per_chain [expr {int(ceil([llength $ordered(clk)] / double($core_chains)))}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set chains($chain) [lrange $ordered(clk) [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+}
+set chains($core_chains) $ordered(pclk)
+
+# find each chain's ends before the old order is taken apart
+set head_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set heads($chain) [chain_head "scan_in\[$chain\]"]
+    set tails($chain) [chain_tail "scan_out\[$chain\]"]
+    dict set head_nets [$heads($chain) getName] 1
+}
+
+# unhook the old order
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+        lappend scan_flops $inst
+    }
+}
+set scan_count [llength $scan_flops]
+set old_hops 0
+foreach inst $scan_flops {
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    set driver [flow::net_driver $net]
+    if {$driver ne "" && [$driver findITerm SI] ne "NULL"
+        && [[[$driver findITerm CLK] getNet] getName] eq [[[$inst findITerm CLK] getNet] getName]} {
+        incr old_hops
+    }
+    $si disconnect
+    remove_unloaded $net
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [$tails($chain) getNet]
+    $tails($chain) disconnect
+    remove_unloaded $net
+}
+
+# stitch the new order
+# A synchronizer first stage never ends a chain, so one at the end swaps
+# places with the flop before it.
+set stitched 0
+set hops 0
+set length 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops $chains($chain)
+    set last [expr {[llength $flops] - 1}]
+    for {set index $last} {$index >= 0 && [lindex $flops $index] in $first_stages} {incr index -1} {}
+    if {$index < 0} {
+        flow::fail "chain $chain holds only synchronizer first stages"
+    }
+    if {$index != $last} {
+        set flops [concat [lrange $flops 0 [expr {$index - 1}]] [lrange $flops [expr {$index + 1}] end] [list [lindex $flops $index]]]
+    }
+    set net $heads($chain)
+    set previous ""
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set qn [$flop findITerm QN]
+        set net [$qn getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$flop getName]_scan"]
+            $qn connect $net
+        }
+        if {$previous ne ""} {
+            lassign [$previous getLocation] previous_x previous_y
+            lassign [$flop getLocation] x y
+            set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+            if {[[[$previous findITerm CLK] getNet] getName] eq [[[$flop findITerm CLK] getNet] getName]} {
+                incr hops
+            }
+        }
+        set previous $flop
+    }
+    $tails($chain) connect $net
+    incr stitched [llength $flops]
+    puts "scan: chain $chain restitched along the tree, [llength $flops] flops"
+}
+if {$stitched != $scan_count} {
+    flow::fail "the tree reaches $stitched of $scan_count scan flops"
+}
+puts [format "scan: %d of %d hops stay on one leaf net (%d before), %.0f um from flop to flop" $hops \
+    [expr {$stitched - $chain_count}] $old_hops [$block dbuToMicrons $length]]
 
 # time against the built tree
 flow::read_built_constraints
@@ -81,9 +291,13 @@ set before [flow::instance_names]
 repair_timing -setup -setup_margin [flow::env SETUP_MARGIN]
 set setup_cells [flow::new_instances $before]
 set before [flow::instance_names]
+unset_dont_use [flow::env HOLD_CELLS]
 repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
+set_dont_use [flow::env HOLD_CELLS]
 repair_design
+unset_dont_use [flow::env HOLD_CELLS]
 repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
+set_dont_use [flow::env HOLD_CELLS]
 set hold_cells [flow::new_instances $before]
 set repair_cells [concat $setup_cells $hold_cells]
 puts "repair: [llength $setup_cells] new cells in the setup pass, [llength $hold_cells] in the hold pass"

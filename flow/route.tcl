@@ -23,9 +23,13 @@ set before [flow::instance_names]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [flow::env SETUP_MARGIN]
+unset_dont_use [flow::env HOLD_CELLS]
 repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
+set_dont_use [flow::env HOLD_CELLS]
 repair_design
+unset_dont_use [flow::env HOLD_CELLS]
 repair_timing -hold -hold_margin [flow::env HOLD_MARGIN]
+set_dont_use [flow::env HOLD_CELLS]
 detailed_placement
 check_placement
 global_route -end_incremental
