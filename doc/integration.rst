@@ -288,8 +288,8 @@ the SRAMs), which is about 79 mA at 0.7 V.
 Test
 ----
 
-Full scan uses the kit's ``SDFH`` flops, stitched by location after
-placement. The routed netlist is the reference for test patterns.
+Full scan uses the kit's ``SDFH`` flops, stitched along the clock tree
+after it is built. The routed netlist is the reference for test patterns.
 
 .. list-table::
    :header-rows: 1

@@ -442,8 +442,10 @@ sides of the crossing in reset, and the clock gates, which open in the
 first cycle of reset.
 
 Full scan uses the kit's scan flops (``SDFH``, output QN, so the chains
-invert), swapped in after the floorplan and stitched by location after
-global placement. K = 8 chains: chains 0 to 6 hold the ``clk`` flops and
+invert), swapped in after the floorplan, stitched by location after
+global placement, and stitched again along the clock tree once it is built,
+so that nearly every hop joins two flops on one clock leaf and needs no
+hold buffer. K = 8 chains: chains 0 to 6 hold the ``clk`` flops and
 chain 7 the ``pclk`` flops, and no chain ends on a synchronizer's first
 stage. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. The
 flow's constraints leave ``scan_en`` free, so that the flow sees the shift
