@@ -157,11 +157,21 @@ proc chain_head {port} {
     }
 }
 
+# The walk back from a scan output stops at the first net that also feeds
+# logic. Repair can put a functional inverter at the head of the path to the
+# port, and moving that inverter's input to the new last flop would rewire
+# the function.
 proc chain_tail {port} {
     set load [[ord::get_db_block] findBTerm $port]
     set net [$load getNet]
     while {[set driver [flow::net_driver $net]] ne "" && [$driver findITerm SI] eq "NULL"} {
-        set load [$driver findITerm [flow::single_input $driver]]
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        set input [flow::single_input $driver]
+        if {$loads != 1 || $input eq ""} break
+        set load [$driver findITerm $input]
         set net [$load getNet]
     }
     return $load

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--spef-slow", default="", help="parasitics of the slow model; the flow's when empty")
     parser.add_argument("--spef-fast", default="", help="parasitics of the fast model; the flow's when empty")
     parser.add_argument("--manifest", help="default: MANIFEST in the views' folder")
+    parser.add_argument("--signoff-report", default="", help="report.json of the sign-off run that the views must match")
     args = parser.parse_args()
     manifest = Path(args.manifest or Path(args.handoff) / "MANIFEST")
     if args.action == "write":
@@ -206,11 +207,36 @@ def check(args, manifest):
             corner = "" if entry["corner"] == "none" else f", {entry['corner']}"
             print(f"pass {view}: {entry['size']} bytes{corner}, its {' and '.join(entry['sources'])} unchanged")
 
+    if args.signoff_report:
+        faults += check_signoff(args.signoff_report, recorded)
+
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         sys.exit(f"handoff_manifest: FAIL {len(faults)} faults")
     print("handoff_manifest: pass")
+
+
+def check_signoff(report_path, recorded):
+    """Hold the views to the layout that the sign-off run read."""
+    try:
+        report = json.loads(Path(report_path).read_text())
+        inputs = report["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        return [f"cannot read the sign-off report {report_path}: {error}"]
+    faults = []
+    for view, role, suffix in (("rdoq_pins.txt", "layout", "6_final.def"), ("rdoq.gds", "gds", "6_final.gds")):
+        signed = [digest for name, digest in inputs.items() if name.endswith(suffix)]
+        if len(signed) != 1:
+            faults.append(f"the sign-off report names {len(signed)} files ending in {suffix}, not one")
+            continue
+        built = recorded.get(view, {}).get("sources", {}).get(role, {}).get("sha256")
+        if built != signed[0]:
+            faults.append(f"{view} was built from {role} sha256 {str(built)[:12]}, "
+                          f"and the sign-off run read {signed[0][:12]}")
+        else:
+            print(f"pass {view}: built from the {suffix} that the sign-off run read (verdict {report.get('verdict')})")
+    return faults
 
 
 if __name__ == "__main__":
