@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .DEFAULT_GOAL := gds
 
@@ -28,88 +29,185 @@ export REPORTS_DIR := $(FLOW_DIR)/reports
 export FLOW_HOOKS := $(PNR_HOOKS)
 LOGS_DIR := $(FLOW_DIR)/logs
 
-FLOW_SCRIPTS := flow/lib.tcl $(SDC_FILE)
+# stage keys
+# Each stage runs through scripts/stage.py, which keys it on the content of
+# the files it reads, the variables it reads and its command, and runs it
+# only when that key differs from the key of its last good run. The stages
+# are phony and chained, so every call checks the whole chain.
+KEYS_DIR := $(FLOW_DIR)/keys
+STAGE := python3 scripts/stage.py
+FLOW_STAGE = $(STAGE) $(1) --keys $(KEYS_DIR) --log $(LOGS_DIR)/$(2).log
+
+# stage inputs
+# The constraints source the port budget helper of the sign-off command.
+SDC_HELPER := /opt/signoff/sdc.tcl
+CONSTRAINTS := $(SDC_FILE) $(SDC_HELPER)
+CONSTRAINT_VARS := SDC_FILE SIGNOFF_MODE
+LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+SLOW_VIEWS := $(LEF_FILES) $(SLOW_LIB_FILES) $(MACRO_LIB)
+CORNER_VIEWS := $(SLOW_VIEWS) $(FAST_LIB_FILES)
+SLOW_VIEW_VARS := TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES MACRO_LIB
+CORNER_VIEW_VARS := $(SLOW_VIEW_VARS) FAST_LIB_FILES
+WIRE_VALUES := $(PLATFORM_DIR)/setRC.tcl
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+hooks = $(foreach hook,$(1),$(FLOW_HOOKS)/$(hook).tcl)
+stage_results = $(foreach suffix,odb def v,$(RESULTS_DIR)/$(1).$(suffix))
+
+# Every layout stage from placement on loads a database, reads the
+# constraints and sets the wire values through flow/lib.tcl.
+LOAD_INPUTS := flow/lib.tcl $(CONSTRAINTS) $(WIRE_VALUES)
+LOAD_VARS := $(CONSTRAINT_VARS) PLATFORM_DIR RESULTS_DIR REPORTS_DIR
 
 .PHONY: synth floorplan place cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
+.PHONY: handoff-slow handoff-fast handoff-pins handoff-gds handoff-manifest picture-layout picture-placed stages-selftest
 
 # synthesis
-synth: $(SYNTH_NETLIST)
-
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
+synth:
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files in design.json"; exit 1; }
-	@mkdir -p $(LOGS_DIR)
-	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS_DIR)/1_synth.log
+	@$(call FLOW_STAGE,synth,1_synth) \
+	    --in $(SYNTH_SCRIPT) $(RTL_FILES) $(CONSTRAINTS) $(SLOW_VIEWS) \
+	    --env DESIGN_NAME SYNTH_DIR THREADS RTL_FILES DONT_USE_CELLS TIE_CELLS $(SLOW_VIEW_VARS) $(CONSTRAINT_VARS) \
+	    --out $(SYNTH_NETLIST) \
+	    -- $(SYNTH) $(SYNTH_SCRIPT)
 
 # layout stages
-floorplan: $(RESULTS_DIR)/2_floorplan.odb
-place: $(RESULTS_DIR)/3_place.odb
-cts: $(RESULTS_DIR)/4_cts.odb
-route: $(RESULTS_DIR)/5_route.odb
-eco: $(RESULTS_DIR)/5_eco.odb
-finish: $(RESULTS_DIR)/6_final.odb
+floorplan: synth
+	@$(call FLOW_STAGE,floorplan,2_floorplan) \
+	    --in flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/lib.tcl $(CONSTRAINTS) \
+	        $(SLOW_VIEWS) $(WIRE_VALUES) $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(SYNTH_NETLIST) \
+	    --env $(SLOW_VIEW_VARS) $(CONSTRAINT_VARS) PLATFORM_DIR RESULTS_DIR SYNTH_NETLIST DESIGN_NAME \
+	        CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL \
+	        COEFFICIENT_CHANNEL CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE \
+	        MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP \
+	    --out $(call stage_results,2_floorplan) \
+	    -- $(PNR) flow/floorplan.tcl
 
-$(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS)
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/config.mk $(FLOW_SCRIPTS)
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/config.mk $(FLOW_SCRIPTS)
+place: floorplan
+	@$(call FLOW_STAGE,place,3_place) \
+	    --in flow/place.tcl flow/scan_stitch.tcl $(LOAD_INPUTS) $(SLOW_VIEWS) $(call hooks,place_reports) \
+	        $(RESULTS_DIR)/2_floorplan.odb \
+	    --env $(SLOW_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS THREADS PNR_DONT_USE PLACE_DENSITY \
+	        SCAN_CHAINS SCAN_BAND ASYNC_INPUTS \
+	    --out $(call stage_results,3_place) \
+	    -- $(PNR) flow/place.tcl
 
-$(RESULTS_DIR)/%.odb:
-	@mkdir -p $(LOGS_DIR) $(RESULTS_DIR)
-	$(PNR) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS_DIR)/$*.log
+cts: place
+	@$(call FLOW_STAGE,cts,4_cts) \
+	    --in flow/cts.tcl $(LOAD_INPUTS) $(CORNER_VIEWS) $(call hooks,cts_options) $(RESULTS_DIR)/3_place.odb \
+	    --env $(CORNER_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS LAYOUT_THREADS PNR_DONT_USE CLOCK_WIRE_LAYER \
+	        CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+	        SCAN_CHAINS ASYNC_INPUTS \
+	    --out $(call stage_results,4_cts) \
+	    -- $(PNR) flow/cts.tcl
 
-$(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/config.mk $(FLOW_SCRIPTS)
+route: cts
+	@$(call FLOW_STAGE,route,5_route) \
+	    --in flow/route.tcl $(LOAD_INPUTS) $(CORNER_VIEWS) $(EXTRACTION_RULES) \
+	        $(call hooks,route_estimates route_options) $(RESULTS_DIR)/4_cts.odb \
+	    --env $(CORNER_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS LAYOUT_THREADS PNR_DONT_USE MIN_ROUTING_LAYER \
+	        MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_TIME_LIMIT FILL_CELLS \
+	    --out $(call stage_results,5_route) $(RESULTS_DIR)/5_route.spef \
+	    -- $(PNR) flow/route.tcl
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/$(FINAL_SOURCE).odb flow/finish.tcl flow/config.mk $(FLOW_SCRIPTS)
-	@mkdir -p $(LOGS_DIR)
-	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS_DIR)/6_final.log
+eco: route
+	@$(call FLOW_STAGE,eco,5_eco) \
+	    --in flow/eco.tcl $(LOAD_INPUTS) $(CORNER_VIEWS) $(EXTRACTION_RULES) $(call hooks,route_options) \
+	        $(RESULTS_DIR)/5_route.odb \
+	    --env $(CORNER_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS LAYOUT_THREADS PNR_DONT_USE MIN_ROUTING_LAYER \
+	        MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_TIME_LIMIT FILL_CELLS \
+	    --out $(call stage_results,5_eco) $(RESULTS_DIR)/5_eco.spef \
+	    -- $(PNR) flow/eco.tcl
+
+# ECO=0 takes the final database straight from the route.
+finish: $(if $(filter 5_eco,$(FINAL_SOURCE)),eco,route)
+	@$(call FLOW_STAGE,final,6_final) \
+	    --in flow/finish.tcl $(LOAD_INPUTS) $(CORNER_VIEWS) $(EXTRACTION_RULES) $(RESULTS_DIR)/$(FINAL_SOURCE).odb \
+	    --env $(CORNER_VIEW_VARS) $(LOAD_VARS) LAYOUT_THREADS FINAL_SOURCE \
+	    --out $(call stage_results,6_final) $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef \
+	    -- $(PNR) flow/finish.tcl
 
 # GDS
 # The merge keeps the cells as instances and the SRAMs as their abstracts.
-gds: $(RESULTS_DIR)/6_final.gds
-
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/merge_gds.py
-	klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
-	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd gds_files="$(GDS_FILES)" -rd black_boxes="$(MACRO_NAMES)" \
-	    -r flow/merge_gds.py 2>&1 | tee $(LOGS_DIR)/6_gds.log
+gds: finish
+	@$(call FLOW_STAGE,gds,6_gds) \
+	    --in flow/merge_gds.py $(RESULTS_DIR)/6_final.def $(KLAYOUT_TECH) $(LEF_FILES) $(GDS_FILES) \
+	    --out $(RESULTS_DIR)/6_final.gds \
+	    -- klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd out_file=$(RESULTS_DIR)/6_final.gds \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
+	    -rd black_boxes="$(MACRO_NAMES)" -r flow/merge_gds.py
 
 # views for the integrator
-# Each timing model is written in a session of its own corner.
+# Each timing model is written in a session of its own corner. The slow one
+# also writes the LEF, netlist, parasitics and constraints.
 HANDOFF_DIR := $(FLOW_DIR)/handoff
-handoff: $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_DIR)/rdoq.gds $(HANDOFF_DIR)/rdoq_pins.txt
+HANDOFF_INPUTS := flow/handoff.tcl flow/lib.tcl $(CONSTRAINTS) $(LEF_FILES) $(MACRO_LIB) \
+    $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
+HANDOFF_VARS := TECH_LEF SC_LEF MACRO_LEF MACRO_LIB $(CONSTRAINT_VARS) RESULTS_DIR
+handoff: handoff-manifest
 
-$(HANDOFF_DIR)/rdoq_pins.txt: $(RESULTS_DIR)/6_final.odb flow/pin_order.py
-	@mkdir -p $(HANDOFF_DIR)
-	python3 flow/pin_order.py $(RESULTS_DIR)/6_final.def > $@
+# The manifest holds each view to the files that it was built from.
+handoff-manifest: handoff-slow handoff-fast handoff-pins handoff-gds
+	@$(call FLOW_STAGE,handoff-manifest,handoff_manifest) \
+	    --in scripts/handoff_manifest.py $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(view)) \
+	        $(REPORTS_DIR)/handoff_slow.inputs $(REPORTS_DIR)/handoff_fast.inputs \
+	    --out $(HANDOFF_DIR)/MANIFEST \
+	    -- python3 scripts/handoff_manifest.py write $(HANDOFF_MANIFEST_ARGS)
 
-$(HANDOFF_DIR)/rdoq_%.lib: $(RESULTS_DIR)/6_final.odb flow/handoff.tcl
-	@mkdir -p $(LOGS_DIR)
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl 2>&1 | tee $(LOGS_DIR)/handoff_$*.log
+handoff-slow: finish
+	@$(call FLOW_STAGE,handoff-slow,handoff_slow) \
+	    --in $(HANDOFF_INPUTS) $(SLOW_LIB_FILES) $(HANDOFF_SPEF_slow) \
+	    --env $(HANDOFF_VARS) SLOW_LIB_FILES \
+	    --out $(foreach view,rdoq_slow.lib rdoq.lef rdoq.v rdoq.spef rdoq.sdc,$(HANDOFF_DIR)/$(view)) \
+	        $(REPORTS_DIR)/handoff_slow.inputs \
+	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF_slow) $(PNR) flow/handoff.tcl
 
-$(HANDOFF_DIR)/rdoq.gds: $(RESULTS_DIR)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+handoff-fast: finish
+	@$(call FLOW_STAGE,handoff-fast,handoff_fast) \
+	    --in $(HANDOFF_INPUTS) $(FAST_LIB_FILES) $(HANDOFF_SPEF_fast) \
+	    --env $(HANDOFF_VARS) FAST_LIB_FILES \
+	    --out $(HANDOFF_DIR)/rdoq_fast.lib $(REPORTS_DIR)/handoff_fast.inputs \
+	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF_fast) $(PNR) flow/handoff.tcl
+
+handoff-pins: finish
+	@$(call FLOW_STAGE,handoff-pins,handoff_pins) \
+	    --in flow/pin_order.py $(RESULTS_DIR)/6_final.def \
+	    --out $(HANDOFF_DIR)/rdoq_pins.txt \
+	    -- sh -c 'python3 flow/pin_order.py $(RESULTS_DIR)/6_final.def > $(HANDOFF_DIR)/rdoq_pins.txt'
+
+handoff-gds: gds
+	@$(call FLOW_STAGE,handoff-gds,handoff_gds) \
+	    --in $(RESULTS_DIR)/6_final.gds \
+	    --out $(HANDOFF_DIR)/rdoq.gds \
+	    -- cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/rdoq.gds
 
 # pictures of the layout
 # Cells show only when drawn large, so the picture is drawn 3000 pixels wide
 # and then shrunk and cut to 32 colours, which keeps the committed PNG small.
 IMAGE_DIR := doc/images
-pictures: $(IMAGE_DIR)/rdoq_layout.png $(IMAGE_DIR)/rdoq_placed.png
+pictures: picture-layout picture-placed
 
 define draw_layout
-	@mkdir -p $(IMAGE_DIR) $(REPORTS_DIR)
-	PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(REPORTS_DIR))/$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl 2>&1 | tee $(LOGS_DIR)/picture_$(basename $(notdir $(2))).log
-	convert $(REPORTS_DIR)/$(notdir $(2)) -resize 900x -colors 32 -strip $(2)
+	@$(call FLOW_STAGE,picture-$(1),picture_rdoq_$(1)) \
+	    --in flow/picture.tcl $(LEF_FILES) $(2) \
+	    --env TECH_LEF SC_LEF MACRO_LEF PICTURE_WIDTH \
+	    --out $(REPORTS_DIR)/rdoq_$(1).png $(IMAGE_DIR)/rdoq_$(1).png \
+	    -- sh -c 'PICTURE_DEF=$(2) PICTURE_FILE=$(abspath $(REPORTS_DIR))/rdoq_$(1).png QT_QPA_PLATFORM=offscreen \
+	        openroad -exit flow/picture.tcl && \
+	        convert $(REPORTS_DIR)/rdoq_$(1).png -resize 900x -colors 32 -strip $(IMAGE_DIR)/rdoq_$(1).png'
 endef
 
-$(IMAGE_DIR)/rdoq_layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
-	$(call draw_layout,$(RESULTS_DIR)/6_final.def,$@)
+picture-layout: finish
+	$(call draw_layout,layout,$(RESULTS_DIR)/6_final.def)
 
-$(IMAGE_DIR)/rdoq_placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
-	$(call draw_layout,$(RESULTS_DIR)/3_place.def,$@)
+picture-placed: place
+	$(call draw_layout,placed,$(RESULTS_DIR)/3_place.def)
+
+# keying of the stages
+stages-selftest:
+	python3 scripts/stage.py --selftest
 
 # equivalence of the placed netlist with the RTL
-equiv: $(RESULTS_DIR)/3_place.odb
+equiv: place
 	@mkdir -p $(LOGS_DIR)
 	$(EQUIV_JOB) $(RESULTS_DIR)/3_place.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv 2>&1 | tee $(LOGS_DIR)/equiv.log
 
@@ -119,19 +217,19 @@ flow-checks: check-floorplan test-check-floorplan equiv early
 # early sign-off of the constraints and taps on the placed layout
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 
-early: $(RESULTS_DIR)/3_place.odb
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
 
 # floorplan and scan targets
-check-floorplan: $(RESULTS_DIR)/3_place.odb
-	CHECK_DESIGN=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS_DIR)/check_floorplan.log
+check-floorplan: place
+	CHECK_DESIGN=$(RESULTS_DIR)/3_place.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS_DIR)/check_floorplan.log
 
 # each bad case must fail the check
-test-check-floorplan: $(RESULTS_DIR)/3_place.odb
+test-check-floorplan: place
 	@for case in tests/cases/floorplan/*.tcl; do \
 	    echo "case $$case"; \
 	    log=$(LOGS_DIR)/check_$$(basename $$case .tcl).log; \
-	    if CHECK_DESIGN=$< CHECK_DAMAGE=$$case $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    if CHECK_DESIGN=$(RESULTS_DIR)/3_place.odb CHECK_DAMAGE=$$case $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	        echo "  not caught"; exit 1; \
 	    elif ! grep -q "^check_floorplan: .* faults" $$log; then \
 	        echo "  the check stopped before judging (see $$log)"; exit 1; \
@@ -141,7 +239,7 @@ test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@echo "every bad case was caught"
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(KEYS_DIR)
 
 # run a script of one's own in the layout tool with the flow's settings
 pnr-script:
@@ -149,7 +247,7 @@ pnr-script:
 	$(PNR) $(SCRIPT)
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := model-selftest cycle-check function place flow-checks
+CI_STEPS := model-selftest cycle-check stages-selftest function place flow-checks
 
 .PHONY: ci $(CI_STEPS)
 

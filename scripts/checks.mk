@@ -26,19 +26,19 @@ CHECKS := check-scan check-reset check-slvt check-loop check-outline
 .PHONY: checks signoff checks-selftest cell-models $(CHECKS)
 
 # cell models from the slow corner's Liberty
-cell-models: $(CELL_MODELS)
-
-$(CELL_MODELS): scripts/cell_models.py flow/config.mk
-	python3 scripts/cell_models.py --out $(CHECKS_DIR)/cells $(SLOW_LIB_FILES)
+cell-models:
+	@$(STAGE) cell-models --keys $(CHECKS_DIR)/keys --log $(CHECK_LOGS)/cell_models.log \
+	    --in scripts/cell_models.py $(SLOW_LIB_FILES) --out $(CELL_MODELS) \
+	    -- python3 scripts/cell_models.py --out $(CHECKS_DIR)/cells $(SLOW_LIB_FILES)
 
 # scan shift through every chain
-check-scan: $(CELL_MODELS)
+check-scan: cell-models
 	@mkdir -p $(CHECK_LOGS)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --cells $(CELL_MODELS) --models $(SRAM_MODELS) \
 	    --work $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECK_LOGS)/scan.log
 
 # control outputs known after the minimum resets
-check-reset: $(CELL_MODELS)
+check-reset: cell-models
 	@mkdir -p $(CHECK_LOGS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" CELL_MODELS=$(CELL_MODELS) \
 	    scripts/reset_known.sh $(CHECKS_DIR)/reset 2>&1 | tee $(CHECK_LOGS)/reset.log
@@ -81,16 +81,26 @@ checks:
 	test -z "$$failed"
 
 # full sign-off from the sources
-# Run it in a clean checkout, or after clean-flow, so that every result is
-# built again.
+# Stages whose inputs are unchanged keep their results. Run clean-flow first
+# to build every layout result again. The hand-off views are built after the
+# sign-off run from the same final database, each model with that run's
+# extraction of its own corner, and then read back.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_VIEWS = HANDOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+
 signoff:
 	@failed=""; \
 	echo "signoff: building the layout and its GDS"; \
-	$(MAKE) --no-print-directory finish gds || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory gds || failed="$$failed layout"; \
 	echo "signoff: running the sign-off command"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	echo "signoff: running the project's checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	echo "signoff: building the hand-off views and pictures from the signed-off database"; \
+	$(MAKE) --no-print-directory handoff pictures $(SIGNOFF_VIEWS) || failed="$$failed views"; \
+	echo "signoff: reading the views back"; \
+	$(MAKE) --no-print-directory handoff-check $(SIGNOFF_VIEWS) || failed="$$failed handoff-check"; \
+	$(MAKE) --no-print-directory handoff-selftest $(SIGNOFF_VIEWS) || failed="$$failed handoff-selftest"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -99,7 +109,7 @@ signoff:
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 CASES := tests/cases/checks
 
-checks-selftest: $(CELL_MODELS)
+checks-selftest: cell-models
 	@mkdir -p $(SELFTEST_DIR)
 	@missed=0; \
 	expect() { \

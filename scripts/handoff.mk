@@ -14,10 +14,14 @@ HANDOFF_LOGS := $(HANDOFF_CHECK_DIR)/logs
 # FF.spef) to time each model with its own corner's file. Left empty, both
 # models take the flow's 6_final.spef.
 HANDOFF_PARASITICS ?=
+
+# report of the sign-off run that the views must match, when given
+HANDOFF_SIGNOFF_REPORT ?=
 HANDOFF_SPEF_slow = $(if $(HANDOFF_PARASITICS),$(HANDOFF_PARASITICS)/SS.spef)
 HANDOFF_SPEF_fast = $(if $(HANDOFF_PARASITICS),$(HANDOFF_PARASITICS)/FF.spef)
 
 HANDOFF_SUPPLY_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN_NAME).limits.toml", "rb"))["routing"]["top_supply_layer"])' 2>/dev/null)
+HANDOFF_VIEWS := rdoq_slow.lib rdoq_fast.lib rdoq_model.sdc rdoq.lef rdoq.v rdoq.spef rdoq.sdc rdoq.gds rdoq_pins.txt
 HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF_DIR) --results $(RESULTS_DIR) --reports $(REPORTS_DIR) \
     --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"
 
@@ -28,19 +32,12 @@ handoff_liberty = python3 scripts/handoff_liberty.py --slow $(1) --fast $(2) --d
     --config signoff/$(DESIGN_NAME).toml --cell $(DESIGN_NAME) --reader "$(PNR) -no_splash" --work $(3)
 handoff_netlist = env HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def $(PNR) scripts/handoff_netlist.tcl
 handoff_pins = python3 scripts/handoff_pins.py --pins $(1) --interface doc/interface.rst --def $(RESULTS_DIR)/6_final.def
-handoff_manifest = python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) $(1)
+handoff_manifest = python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) \
+    $(if $(HANDOFF_SIGNOFF_REPORT),--signoff-report $(HANDOFF_SIGNOFF_REPORT)) $(1)
 
 HANDOFF_CHECKS := lef liberty netlist pins manifest
 
 .PHONY: handoff-manifest handoff-check handoff-selftest handoff-budgets $(addprefix check-handoff-,$(HANDOFF_CHECKS))
-
-# manifest of the views
-handoff: $(HANDOFF_DIR)/MANIFEST
-handoff-manifest: $(HANDOFF_DIR)/MANIFEST
-
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/rdoq_slow.lib $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_DIR)/rdoq.gds \
-        $(HANDOFF_DIR)/rdoq_pins.txt scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py write $(HANDOFF_MANIFEST_ARGS)
 
 # each read-back alone
 check-handoff-lef:
@@ -90,6 +87,7 @@ handoff-check:
 # not caught.
 HANDOFF_SELFTEST := $(HANDOFF_CHECK_DIR)/selftest
 HANDOFF_CASES := tests/cases/handoff
+HANDOFF_SELFTEST_REPORT = $(or $(HANDOFF_SIGNOFF_REPORT),$(SIGNOFF_OUT)/report.json)
 
 handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST); \
@@ -118,6 +116,9 @@ handoff-selftest:
 	expect stale_database "^FAIL rdoq_slow\.lib is stale: built from database sha256" \
 	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_DIR) --results $(HANDOFF_SELFTEST)/stale_results \
 	    --reports $(REPORTS_DIR) --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"; \
+	python3 $(HANDOFF_CASES)/other_signoff_run.py $(HANDOFF_SELFTEST_REPORT) $(HANDOFF_SELFTEST)/other_signoff_run.json; \
+	expect other_signoff_run "^FAIL rdoq\.gds was built from gds sha256 [0-9a-f]+, and the sign-off run read 000000000000" \
+	    python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) --signoff-report $(HANDOFF_SELFTEST)/other_signoff_run.json; \
 	$(HANDOFF_CASES)/view_missing.sh $(HANDOFF_DIR) $(HANDOFF_SELFTEST)/view_missing; \
 	expect view_missing "^FAIL rdoq\.v is missing or empty" \
 	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_SELFTEST)/view_missing --results $(RESULTS_DIR) \

@@ -2,6 +2,7 @@
 # Scan shift check
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -80,15 +81,26 @@ def main():
                "--output-split", "20000", "--Mdir", str(build), "-I" + str(work),
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                str(testbench), str(logic_netlist), args.cells, *args.models]
-    print(f"scan_shift: building the simulation in {build}")
-    log = work / "build.log"
-    with open(log, "w") as output:
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
-                                env=dict(os.environ, MAKEFLAGS=f"-j{args.jobs}"))
-    if result.returncode != 0:
-        print(log.read_text()[-3000:])
-        fail(f"the simulation did not build (see {log})")
-    print(f"scan_shift: built in {time.time() - started:.0f} s")
+    # The build is kept while the key over its sources and command matches the
+    # key written after its last good build. The key goes first, so that a
+    # failed or stopped build is never taken for current.
+    key = build_key(command, [testbench, logic_netlist, work / "chains.svh", Path(args.cells), *map(Path, args.models)])
+    key_file = build / "build.key"
+    binary = build / "Vscan_shift_tb"
+    if binary.is_file() and key_file.is_file() and key_file.read_text() == key:
+        print(f"scan_shift: the simulation in {build} is current")
+    else:
+        key_file.unlink(missing_ok=True)
+        print(f"scan_shift: building the simulation in {build}")
+        log = work / "build.log"
+        with open(log, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    env=dict(os.environ, MAKEFLAGS=f"-j{args.jobs}"))
+        if result.returncode != 0:
+            print(log.read_text()[-3000:])
+            fail(f"the simulation did not build (see {log})")
+        key_file.write_text(key)
+        print(f"scan_shift: built in {time.time() - started:.0f} s")
 
     # shift
     log = work / "shift.log"
@@ -106,6 +118,16 @@ def main():
     if failed or faults:
         fail(f"{len(failed)} chains failed the shift, {len(faults)} faults in the trace")
     print(f"scan_shift: all {CHAINS} chains shift, {sum(lengths)} flops, in {time.time() - started:.0f} s")
+
+
+def build_key(command, sources):
+    root = str(Path(__file__).resolve().parent.parent)
+    digest = hashlib.sha256()
+    for word in command:
+        digest.update(word.replace(root, ".").encode() + b"\0")
+    for source in sources:
+        digest.update(hashlib.sha256(source.read_bytes()).hexdigest().encode() + b"\0")
+    return digest.hexdigest()
 
 
 def trace_chains(netlist, cells):
