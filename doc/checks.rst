@@ -41,11 +41,21 @@ Running the checks
 
 ``make checks`` runs all five, goes on when one fails, prints the run time
 of each and a summary, and fails if any check failed. ``make signoff``
-builds the layout and its GDS with the flow's ``finish`` and ``gds``
-targets, runs ``signoff run signoff/rdoq.toml`` with its results in
-``build/signoff/full/``, and then runs ``make checks``. It prints which of
-the three steps failed and fails if any did. Run it in a clean checkout,
-or after ``make clean-flow``, so that every result is built again.
+builds the layout and its GDS with the flow's ``gds`` target, runs
+``signoff run signoff/rdoq.toml --release`` with its results in
+``build/signoff/full/``, and then runs ``make checks``. It then builds the
+hand-off views and the pictures from the same final database, reads the
+views back (``make handoff-check``) and runs their damaged-view self-test
+(``make handoff-selftest``), as the integration notes describe. It prints
+which steps failed and fails if any did. Give further options of the
+command in ``SIGNOFF_FLAGS`` (for example ``SIGNOFF_FLAGS="--release
+--record -j 8"``).
+
+Every flow stage is keyed on the content of what it reads, so a stage whose
+inputs are unchanged keeps its result and ``make signoff`` rebuilds only
+what changed. Run ``make clean-flow`` first to build every result again,
+for example after a tool update, since the tool versions are not part of
+the keys.
 
 By default each check reads the final layout in ``build/flow/results/``
 (``6_final.v``, ``6_final.def``, ``6_final.odb``) and the slow corner's

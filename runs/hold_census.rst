@@ -250,7 +250,31 @@ Not run
 
 On the last layout the scan shift simulation (``make check-scan``) shifted
 every chain, and the floorplan and scan check, run on the final database,
-traced all 15,430 flops on the eight chains. The rest of sign-off and the
-GDS were not run on it. The restitched chains change only scan paths, which
-the equivalence check holds off with ``scan_en`` at 0, and that check was
-not rerun. The runs table was not updated.
+traced all 15,430 flops on the eight chains. The slack and electrical
+checks of sign-off passed on it, as above.
+
+Fault in the restitch
+---------------------
+
+A whole sign-off run on that layout then failed equivalence, with 9 of
+15,432 registers whose next state differed from the synthesized netlist::
+
+    FAIL  equiv        5 of 6 items passed, 851 s
+            fail registers: 9 of 15432 registers' next states differ from the
+            synthesised netlist: g_lane[0].u_lane.u_coef_buffer.assembly[113], ...
+
+Repair at placement had put a functional inverter (``_079542_``, which
+reads ``u_distributor.beat_words[49]``) at the head of one chain's path to
+its scan output. The restitch walked back from the scan output through
+that inverter, took its input as the chain's tail, and moved it to the new
+last flop. The walk now stops at the first net that also feeds logic. The
+netlist written right after the restitch then proves equivalent to the RTL
+with the project's equivalence job, and the faulty one fails it::
+
+    after the fix       Verdict: EQUIVALENT
+    before the fix      Verdict: NOT-EQUIVALENT
+
+The project's own equivalence job proves only the placed netlist, so it did
+not see a fault that the clock tree stage made. Sign-off's equivalence
+check of the final netlist is what caught it. The layout of the whole run
+(layout-9 in the runs table) carries the fix.
