@@ -11,7 +11,7 @@ its neighbours.
 Hand-off views
 --------------
 
-The views come from one run of the flow, the release run (``layout-N``),
+The views come from one run of the flow, the release run on layout-9,
 and are built into ``build/flow/handoff/`` by ``make handoff``. Nothing in
 that folder is committed.
 
@@ -122,7 +122,7 @@ The block's ports are driven and loaded as its constraints state
 eats into those budgets.
 
 The tables below are read from ``rdoq_slow.lib`` and ``rdoq_fast.lib`` of
-the release run (``layout-N``) by ``make handoff-budgets``, at a data slew
+the release run on layout-9 by ``make handoff-budgets``, at a data slew
 of 20 ps, a clock slew of 40 ps and a load of 10 fF. Every value is
 referred to the block's clock pin, so the clock insertion delay inside the
 block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
@@ -136,15 +136,15 @@ block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
      - FF, early
      - FF, late
    * - ``clk``
-     - 207.3
-     - 254.3
-     - 124.7
-     - 161.6
+     - 176.9
+     - 251.5
+     - 108.8
+     - 168.4
    * - ``pclk``
-     - 52.6
-     - 60.6
-     - 32.8
-     - 38.4
+     - 53.4
+     - 62.6
+     - 33.5
+     - 40.2
 
 .. list-table:: Input constraints, worst of each bus (ps)
    :header-rows: 1
@@ -157,22 +157,22 @@ block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
      - hold, FF
    * - ``coef_valid``, ``coef_data``
      - ``clk``
-     - 126.3
-     - 160.7
-     - 60.6
-     - 97.5
+     - 123.0
+     - 158.1
+     - 58.5
+     - 95.2
    * - ``res_ready``
      - ``clk``
-     - 186.2
-     - 157.8
-     - 91.7
-     - 99.5
+     - 163.9
+     - 152.6
+     - 95.4
+     - 97.0
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pclk``
-     - 501.0
-     - 0.7
-     - 258.3
-     - 6.7
+     - 500.1
+     - 3.7
+     - 257.9
+     - 6.0
 
 .. list-table:: Clock to output, worst late and best early of each bus (ps)
    :header-rows: 1
@@ -185,22 +185,22 @@ block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
      - early, FF
    * - ``coef_ready``
      - ``clk``
-     - 577.5
-     - 383.2
-     - 331.4
-     - 212.5
+     - 587.9
+     - 385.7
+     - 344.0
+     - 214.0
    * - ``res_valid``, ``res_data``
      - ``clk``
-     - 478.5
-     - 326.9
-     - 280.3
-     - 188.3
+     - 573.0
+     - 326.7
+     - 334.7
+     - 188.7
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
-     - 242.7
-     - 159.4
-     - 133.6
-     - 91.2
+     - 243.5
+     - 158.0
+     - 134.0
+     - 90.3
 
 When the core's clock tree clocks the block's clock pin earlier than the
 core's own registers by the block's insertion delay, the block's share of
@@ -218,24 +218,25 @@ the 5.0 ns APB budget and 300 ps of uncertainty.
      - outputs
      - left for the block
    * - ``coef_*``
-     - 380.7
-     - 370.2
+     - 374.6
+     - 411.0
      - 633
    * - ``res_*``
-     - 440.5
-     - 271.2
+     - 415.4
+     - 396.1
      - 633
    * - ``apb_*``
-     - 561.6
-     - 190.0
+     - 562.7
+     - 190.1
      - 4,700
 
-For hold, the hold value less the early insertion is at most -25.2 ps on
-any input bus at FF, and the early clock-to-output less the late
-insertion is at least 26.7 ps on any output bus at FF (``res_*``). With
+For hold, the hold value less the early insertion is at most -11.8 ps on
+any input bus at FF (``res_ready``), and the early clock-to-output less
+the late insertion is at least 20.2 ps on any output bus at FF
+(``res_*``). With
 the budgets' minimum delay of 0 ps on both sides, each holds with the
 10 ps of hold uncertainty. At FF, the models give a minimum period of
-617 ps for ``clk``, and at SS 1,077 ps.
+616 ps for ``clk``, and at SS 1,059 ps.
 
 Software
 --------
@@ -274,14 +275,14 @@ The abstract closes M1 to M9 over the whole die, so the core must reach
 these straps from above, through V9, or lay its own M9 straps exactly on
 them.
 
-The block's static IR drop is 0.92% (6.5 mV) on the last signed-off
-layout (run record Whole sign-off of the layout with the frozen outline).
+The block's static IR drop is 0.90% (6.3 mV) on layout-9 (run record
+Sign-off and release 1.0 of layout-9).
 That figure takes the activity of the testbench's sustained workload at
 TT, 2.0 mW for each 256x256 SRAM and 0.6 mW for the 256x64 as the
 specification states, and each rail fed at its 15 M9 pins as an ideal
 supply. It rests on the SRAMs' typical views, so it is an estimate. The
 drop of the core's grid up to those pins adds to it, so the core must
-keep its own share within the remaining 2.08% of the 3% limit. The same
+keep its own share within the remaining 2.10% of the 3% limit. The same
 run gives 55.2 mW on the workload at TT (an estimate, 30.4 mW of it in
 the SRAMs), which is about 79 mA at 0.7 V.
 

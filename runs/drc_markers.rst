@@ -165,3 +165,15 @@ was not run over either die. The router markers of the 14 nm gap between
 abutting macros never fell in a checked window, so it is not known which
 rules of the deck they would have broken. Layout-8 has no such gap (both
 coefficient buffers abut their cost SRAM B at 0 nm).
+
+Draws on layout-9
+-----------------
+
+Layout-9, which carries the hold changes of the hold buffer census, was
+checked in four draws of 116 windows: the default draw of its record run
+and seeds 2, 3 and 4 (runs record Sign-off and release 1.0 of layout-9).
+Sign-off found no marker beyond the stock list in any of them. Their window
+reports hold the same kinds of uncounted markers as layout-8's (GCUT.AUX.1,
+M4.W.5, M4.S.2, V1.M2.EN.2, M2.A.1 and M5.W.5), and ``sram_pin_spacing.py``
+still lists the 821 pin-strap pairs of the SRAM abstracts. Those markers
+were not traced one by one on layout-9.
