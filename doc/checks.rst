@@ -185,40 +185,32 @@ holds the clock pins' slew at the typical corner to its kit limit.
 Results
 -------
 
-The checks were run on the placed design, with parasitics estimated from
-placement and ideal clocks, and on the routed layout of the current flow.
-The routed layout's loop was timed with the flow's own extraction
-(``6_final.spef``), because no whole sign-off run has written its SPEF
-yet, so that figure is an estimate until ``make signoff`` repeats it.
-Times include the cell models where a check builds them.
+The checks ran in ``make signoff`` on layout-9 (record run, runs record
+Sign-off and release 1.0 of layout-9), on the final netlist and DEF, with
+the slow corner's parasitics that sign-off extracted. Times include the
+cell models and the simulation build where a check makes them.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - placed design
-     - routed layout
-     - run time (routed)
+     - layout-9
+     - run time
    * - scan shift
-     - pass
-     - pass: 8 chains of 2,193 (six), 2,190 and 86 flops, 15,434 in all
-     - 6.3 min, nearly all of it building the simulation
+     - pass: 7 chains of 2,192 flops on ``clk`` and one of 86 on ``pclk``, 15,430 in all
+     - 29 s
    * - known outputs after reset
-     - pass (RTL)
      - pass (RTL) in all three runs
-     - 1 s
+     - 2 s
    * - SLVT share
-     - pass: 3,498 of 68,121 cells, 5.13%
-     - pass: 4,181 of 75,012 cells, 5.57%
-     - 17 s
+     - pass: 3,822 of 69,994 cells, 5.46%
+     - 24 s
    * - trellis loop
-     - pass: worst slack 19.4 ps
-     - pass: 878 registers, 10,929 pairs, worst slack 43.2 ps (lane 0, ``path_metric_1[0]`` to ``path_metric_0[2]``)
-     - 7.6 min
+     - pass: 878 registers, 10,945 pairs, worst slack 57.9 ps (lane 1, ``path_metric_1[0]`` to ``path_metric_0[16]``), none under an exception
+     - 7.8 min
    * - outline and pins
-     - fail: die
-     - fail: the die is 329.13 x 166.86 um, 2.30 um taller than half its width. The core (324.81 x 162.54 um), utilization (55.3%), pins and chains pass.
-     - 8 s
+     - pass: die 331.34 x 165.78 um, 54.5% of the core, 228 south and 102 north pins in order, 8 chains
+     - 7 s
 
 Bad inputs
 ----------
