@@ -153,7 +153,50 @@ not traced one by one.
 Release run
 -----------
 
-RELEASE_RUN_LINES
+The release run took about 5 minutes for the flow, 54 minutes for the
+sign-off command and 12 minutes for the checks, the views and their
+read-backs. It built the same layout (the final DEF is identical byte for
+byte), and every check passed, ``record`` included::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  mutants      2 of 2 items passed, 896 s
+    PASS  slack        36 of 36 items passed, 1312 s
+    PASS  power        4 of 4 items passed, 2298 s
+    PASS  ir           2 of 2 items passed, 2798 s
+    PASS  gatesim      24 of 24 items passed, 2800 s
+    PASS  drc          3 of 3 items passed, 3227 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rdoq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks passed: check-scan check-reset check-slvt check-loop check-outline
+    handoff-check: 5 passed, 0 failed
+    handoff-selftest: every damaged view was caught
+    signoff: failed: none
+
+Its report has ``"release": true`` and the same figures as the record run.
+The views that it built:
+
+=====================  ===========  ===============================
+view                   bytes        corner
+=====================  ===========  ===============================
+``rdoq.gds``           146,286,410
+``rdoq.lef``           53,060
+``rdoq.v``             9,753,372
+``rdoq_slow.lib``      916,850      SS, 0.63 V, 100 C
+``rdoq_fast.lib``      939,709      FF, 0.77 V, 0 C
+``rdoq.spef``          131,089,677  the extraction of the slow model
+``rdoq.sdc``           5,238
+``rdoq_model.sdc``     5,174
+``rdoq_pins.txt``      4,532
+``MANIFEST``           4,975
+=====================  ===========  ===============================
+
+The models, the abstract, the netlist and the pin order are identical to
+those of the record run. The GDS and the SPEF differ only in the dates that
+they carry.
 
 What was not checked
 --------------------
