@@ -20,6 +20,7 @@ export DONT_USE_CELLS TIE_CELLS SDC_FILE RTL_FILES THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
 export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
+export SCAN_TAIL_BUFFER SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_REACH_X SPARE_REACH_Y
 export LAYOUT_THREADS SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW ROUTE_TIME_LIMIT FILL_CELLS
 export FINAL_SOURCE
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -58,7 +59,7 @@ stage_results = $(foreach suffix,odb def v,$(RESULTS_DIR)/$(1).$(suffix))
 LOAD_INPUTS := flow/lib.tcl $(CONSTRAINTS) $(WIRE_VALUES)
 LOAD_VARS := $(CONSTRAINT_VARS) PLATFORM_DIR RESULTS_DIR REPORTS_DIR
 
-.PHONY: synth floorplan place cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
+.PHONY: synth floorplan place spares cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
 .PHONY: handoff-slow handoff-fast handoff-pins handoff-gds handoff-manifest picture-layout picture-placed stages-selftest
 
 # synthesis
@@ -91,12 +92,20 @@ place: floorplan
 	    --out $(call stage_results,3_place) \
 	    -- $(PNR) flow/place.tcl
 
-cts: place
+spares: place
+	@$(call FLOW_STAGE,spares,3_spares) \
+	    --in flow/spares.tcl $(LOAD_INPUTS) $(SLOW_VIEWS) $(RESULTS_DIR)/3_place.odb \
+	    --env $(SLOW_VIEW_VARS) $(LOAD_VARS) THREADS MACRO_HALO SPARE_CELLS SPARE_TIE SPARE_PITCH \
+	        SPARE_REACH_X SPARE_REACH_Y \
+	    --out $(call stage_results,3_spares) \
+	    -- $(PNR) flow/spares.tcl
+
+cts: spares
 	@$(call FLOW_STAGE,cts,4_cts) \
-	    --in flow/cts.tcl $(LOAD_INPUTS) $(CORNER_VIEWS) $(call hooks,cts_options) $(RESULTS_DIR)/3_place.odb \
+	    --in flow/cts.tcl $(LOAD_INPUTS) $(CORNER_VIEWS) $(call hooks,cts_options) $(RESULTS_DIR)/3_spares.odb \
 	    --env $(CORNER_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS LAYOUT_THREADS PNR_DONT_USE CLOCK_WIRE_LAYER \
 	        CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
-	        SCAN_CHAINS ASYNC_INPUTS \
+	        SCAN_CHAINS SCAN_TAIL_BUFFER ASYNC_INPUTS \
 	    --out $(call stage_results,4_cts) \
 	    -- $(PNR) flow/cts.tcl
 

@@ -59,7 +59,20 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL
 SCAN_FLOP := SDFHx1_ASAP7_75t_L
 SCAN_CHAINS := 8
 SCAN_BAND := 2.16
+SCAN_TAIL_BUFFER := BUFx2_ASAP7_75t_L
 ASYNC_INPUTS := rst_n presetn
+
+# spare cells
+# Groups on a grid over the standard-cell area, for metal-only changes after
+# tape-out. Each entry is a kind, its master and its count in a group.
+SPARE_CELLS := inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 2 nand2 NAND2x1_ASAP7_75t_L 2 \
+               nor2 NOR2x1_ASAP7_75t_L 2 aoi21 AOI21x1_ASAP7_75t_L 1 oai21 OAI21x1_ASAP7_75t_L 1 \
+               aoi22 AOI22x1_ASAP7_75t_L 1 xor2 XOR2x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 \
+               tiehi TIEHIx1_ASAP7_75t_L 1 tielo TIELOx1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 3
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_PITCH := 27 18.9
+SPARE_REACH_X := 4
+SPARE_REACH_Y := 1.5
 
 # layout from the clock tree on
 # Runs from here on use a fixed thread count, so that they repeat exactly.

@@ -1,7 +1,7 @@
 # rdoq clock tree
 
 source flow/lib.tcl
-flow::load_corners 3_place
+flow::load_corners 3_spares
 set_thread_count [flow::env LAYOUT_THREADS]
 set_dont_use [flow::env PNR_DONT_USE]
 set block [ord::get_db_block]
@@ -229,6 +229,7 @@ set old_hops 0
 foreach inst $scan_flops {
     set si [$inst findITerm SI]
     set net [$si getNet]
+    if {$net eq "NULL"} continue
     set driver [flow::net_driver $net]
     if {$driver ne "" && [$driver findITerm SI] ne "NULL"
         && [[[$driver findITerm CLK] getNet] getName] eq [[[$inst findITerm CLK] getNet] getName]} {
@@ -246,6 +247,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # stitch the new order
 # A synchronizer first stage never ends a chain, so one at the end swaps
 # places with the flop before it.
+set tail_buffer [[ord::get_db] findMaster [flow::env SCAN_TAIL_BUFFER]]
 set stitched 0
 set hops 0
 set length 0
@@ -279,7 +281,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set previous $flop
     }
-    $tails($chain) connect $net
+
+    # buffer the chain's end beside its last flop
+    # The last flop in tree order can sit far from its scan output, and the
+    # bare wire to the port then loaded a functional output (-139.6 ps before
+    # repair on layout-9).
+    set buffer [odb::dbInst_create $block $tail_buffer scan_tail_buffer_$chain]
+    set tail_net [odb::dbNet_create $block scan_tail_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tail_net
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
+    $tails($chain) connect $tail_net
     incr stitched [llength $flops]
     puts "scan: chain $chain restitched along the tree, [llength $flops] flops"
 }
@@ -288,6 +301,13 @@ if {$stitched != $scan_count} {
 }
 puts [format "scan: %d of %d hops stay on one leaf net (%d before), %.0f um from flop to flop" $hops \
     [expr {$stitched - $chain_count}] $old_hops [$block dbuToMicrons $length]]
+
+# keep the spare flops out of repair
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # time against the built tree
 flow::read_built_constraints
