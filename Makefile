@@ -192,6 +192,7 @@ handoff-gds: gds
 # pictures of the layout
 # Cells show only when drawn large, so the picture is drawn 3000 pixels wide
 # and then shrunk and cut to 32 colours, which keeps the committed PNG small.
+# Each spare group is circled in yellow.
 IMAGE_DIR := doc/images
 pictures: picture-layout picture-placed
 
@@ -199,10 +200,12 @@ define draw_layout
 	@$(call FLOW_STAGE,picture-$(1),picture_rdoq_$(1)) \
 	    --in flow/picture.tcl $(LEF_FILES) $(2) \
 	    --env TECH_LEF SC_LEF MACRO_LEF PICTURE_WIDTH \
-	    --out $(REPORTS_DIR)/rdoq_$(1).png $(IMAGE_DIR)/rdoq_$(1).png \
-	    -- sh -c 'PICTURE_DEF=$(2) PICTURE_FILE=$(abspath $(REPORTS_DIR))/rdoq_$(1).png QT_QPA_PLATFORM=offscreen \
+	    --out $(REPORTS_DIR)/rdoq_$(1).png $(REPORTS_DIR)/rdoq_$(1).marks $(IMAGE_DIR)/rdoq_$(1).png \
+	    -- sh -c 'PICTURE_DEF=$(2) PICTURE_FILE=$(abspath $(REPORTS_DIR))/rdoq_$(1).png \
+	        PICTURE_MARKS=$(abspath $(REPORTS_DIR))/rdoq_$(1).marks QT_QPA_PLATFORM=offscreen \
 	        openroad -exit flow/picture.tcl && \
-	        convert $(REPORTS_DIR)/rdoq_$(1).png -resize 900x -colors 32 -strip $(IMAGE_DIR)/rdoq_$(1).png'
+	        xargs -a $(REPORTS_DIR)/rdoq_$(1).marks sh -c "convert $(REPORTS_DIR)/rdoq_$(1).png -fill none \
+	            -stroke yellow -strokewidth 5 \"\$$@\" -resize 900x -colors 32 -strip $(IMAGE_DIR)/rdoq_$(1).png" sh'
 endef
 
 picture-layout: finish
