@@ -67,10 +67,11 @@ def join(flow, signoff, flow_path, signoff_path):
     return gaps
 
 
-def table(title, gaps, check):
+def table(title, gaps, check, below=math.inf):
     rows = [("class", "count", "median", "95th pct", "max", "min")]
     for kind in CLASSES + ["all"]:
-        values = [gap for (each, _), (cls, gap, *_) in gaps.items() if each == check and kind in (cls, "all")]
+        values = [gap for (each, _), (cls, gap, flow, signoff, _) in gaps.items()
+                  if each == check and kind in (cls, "all") and min(flow, signoff) < below]
         if not values:
             continue
         rows.append((kind, str(len(values)), *(f"{value:+.2f}" for value in
@@ -88,6 +89,8 @@ def main():
                         help="slack files of the fast corner")
     parser.add_argument("--slow", nargs=2, metavar=("FLOW", "SIGNOFF"), required=True,
                         help="slack files of the slow corner")
+    parser.add_argument("--near", type=float, default=30.0,
+                        help="also tabulate hold endpoints whose slack on either file is below this, ps")
     parser.add_argument("--largest", type=int, default=20, help="endpoints to list with the largest hold gap")
     arguments = parser.parse_args()
 
@@ -99,6 +102,12 @@ def main():
     table("Hold at FF", corners["FF"], "hold")
     table("Hold at SS", corners["SS"], "hold")
     table("Setup at SS", corners["SS"], "setup")
+
+    # endpoints that the hold margin decides
+    # Repair only touches endpoints near the margin, so the gap there is what
+    # the margin has to cover.
+    table(f"Hold at FF below {arguments.near:g} ps", corners["FF"], "hold", arguments.near)
+    table(f"Hold at SS below {arguments.near:g} ps", corners["SS"], "hold", arguments.near)
 
     # widest hold gaps
     ranked = sorted(((gap, corner, endpoint, kind, flow, signoff, start)
