@@ -78,7 +78,10 @@ SPARE_REACH_Y := 1.5
 # Runs from here on use a fixed thread count, so that they repeat exactly.
 LAYOUT_THREADS := 8
 SETUP_MARGIN := 0
-HOLD_MARGIN := 10
+# The hold margin covers the flow's extraction, which read up to 6.9 ps more
+# hold slack than sign-off's at the fast corner on layout-9, plus 1 ps
+# because the next layout's endpoints differ.
+HOLD_MARGIN := 8
 # Hold repair may use the kit's delay cells, which the placement bars with the
 # other weak cells. In the area of a BUFx2 they give up to two and a half
 # times its delay.
