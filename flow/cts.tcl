@@ -323,5 +323,6 @@ flow::check_supplies
 estimate_parasitics -placement
 flow::report_timing 4_cts
 flow::report_limits 4_cts
+flow::report_clock_slew 4_cts warn
 puts [format "utilization: %.1f%% of the core (cells and macros)" [flow::utilization]]
 flow::save 4_cts

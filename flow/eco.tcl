@@ -22,6 +22,7 @@ proc read_extraction {name} {
 read_extraction 5_eco_start
 flow::report_timing 5_eco_start
 flow::report_limits 5_eco_start
+flow::report_clock_slew 5_eco_start
 
 # note every cell as it stands
 set standing {}
@@ -82,6 +83,7 @@ flow::save 5_eco
 read_extraction 5_eco
 flow::report_timing 5_eco
 flow::report_limits 5_eco
+flow::report_clock_slew 5_eco
 if {$violations > 0} {
     flow::fail "the detailed route left $violations violations"
 }

@@ -31,3 +31,4 @@ flow::report_timing 6_final
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 flow::report_limits 6_final
+flow::report_clock_slew 6_final

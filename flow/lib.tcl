@@ -546,3 +546,123 @@ proc flow::logic_cells {} {
     }
     return [list $count [$block dbuAreaToMicrons $area]]
 }
+
+# Clock-path transition at every pin of each clock network, corner by corner.
+# The limit is the one that the timer applies to the clock network, so the
+# constraints' set_max_transition -clock_path binds wherever it is tighter
+# than the library. With excess set to warn, pins over the limit are
+# reported and the stage goes on.
+proc flow::report_clock_slew {stage {excess fail}} {
+    set block [ord::get_db_block]
+
+    # collect the nets of each clock network
+    # The walk passes buffers, inverters and clock gates, and stops at
+    # registers and macros.
+    set networks {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set nets {}
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+        }
+        set seen {}
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            set net [lindex $nets $index]
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match ICG* [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                    set next [[$inst findITerm GCLK] getNet]
+                } elseif {[flow::single_input $inst] ne ""} {
+                    set next NULL
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} { set next [$out getNet] }
+                    }
+                } else {
+                    continue
+                }
+                if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend nets $next
+                }
+            }
+        }
+        set pins {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins] == 0} {
+            flow::fail "no clock network found for $name"
+        }
+        dict set networks $name $pins
+    }
+
+    # compare each corner with its limit
+    set lines {}
+    set over {}
+    foreach corner [sta::corners] {
+        set corner_name [$corner name]
+        with_output_to_variable violators {
+            report_check_types -max_slew -violators -corner $corner_name -digits 1
+        }
+        set failing {}
+        foreach line [split $violators \n] {
+            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} {
+                dict set failing $pin 1
+            }
+        }
+        dict for {name pins} $networks {
+            set worst -1
+            set worst_pin ""
+            set count 0
+            foreach pin $pins {
+                with_output_to_variable text { report_slews -corner $corner_name -digits 2 $pin }
+                if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} continue
+                set slew [expr {max($rise, $fall)}]
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin $pin
+                }
+                if {[dict exists $failing [get_full_name $pin]]} {
+                    incr count
+                    lappend over "$corner_name $name [get_full_name $pin] [format %.1f $slew]"
+                }
+            }
+            if {$worst_pin eq ""} {
+                flow::fail "no slew was found on the $name network at the $corner_name corner"
+            }
+            with_output_to_variable check {
+                report_check_types -max_slew -verbose -corner $corner_name -digits 1 \
+                    -net [get_full_name [get_property $worst_pin net]]
+            }
+            if {![regexp {max slew\s+([\d.]+)} $check -> limit]} {
+                flow::fail "no clock-path slew limit was found on the $name network at the $corner_name corner"
+            }
+            lappend lines [format "%-6s %-6s %6d pins  worst %6.1f ps  limit %6.1f ps  %4d over  at %s" \
+                $corner_name $name [llength $pins] $worst $limit $count [get_full_name $worst_pin]]
+        }
+    }
+
+    # write the report
+    set out [open [flow::report ${stage}_clock_slew.rpt] w]
+    puts $out [join $lines \n]
+    if {[llength $over]} {
+        puts $out "\npins over the limit (corner, clock, pin, slew in ps)"
+        puts $out [join $over \n]
+    }
+    close $out
+    foreach line $lines {
+        puts "clock slew $stage: $line"
+    }
+    if {[llength $over] && $excess eq "fail"} {
+        flow::fail "[llength $over] clock network pins are over their slew limit at $stage"
+    } elseif {[llength $over]} {
+        puts "clock slew $stage: [llength $over] clock network pins over their slew limit on estimated wires"
+    }
+}

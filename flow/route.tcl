@@ -39,6 +39,7 @@ puts "repair: new cells [flow::count_kinds $repair_cells]"
 estimate_parasitics -global_routing
 flow::report_timing 5_global
 flow::report_limits 5_global
+flow::report_clock_slew 5_global
 
 # route in detail
 set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter 64 \
@@ -68,6 +69,7 @@ foreach corner {slow fast} {
 }
 flow::report_timing 5_route
 flow::report_limits 5_route
+flow::report_clock_slew 5_route
 if {$violations > 0} {
     flow::fail "the detailed route left $violations violations"
 }
