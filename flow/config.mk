@@ -77,7 +77,10 @@ CLOCK_WIRE_LAYER := M5
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW := 40
-CTS_MAX_SLEW := 60
+# The tree builder aims this slew at the register clock pins only. At 60 ps
+# the routed trunk nets reached 69 ps at SS, over the clock-path limit of the
+# constraints, and 55 ps keeps every pin of the tree under 60 ps.
+CTS_MAX_SLEW := 55
 
 # routing
 # Fill after routing is plain filler, because decap cells placed then can
