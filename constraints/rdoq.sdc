@@ -23,11 +23,15 @@ if {$sdc_mode eq "shift"} {
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
+# Clock pins keep sign-off's 60 ps clock slew at every corner, the slow one included.
+set_max_transition -clock_path 60 [get_clocks clk]
 
 # APB clock
 create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
+# The APB tree is held to the same 60 ps as the core tree.
+set_max_transition -clock_path 60 [get_clocks pclk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
