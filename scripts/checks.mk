@@ -21,9 +21,9 @@ SLVT_LIMIT_PCT := 25
 CHECK_LOGS := $(CHECKS_DIR)/logs
 
 
-CHECKS := check-scan check-reset check-slvt check-loop check-outline
+CHECKS := check-scan check-reset check-slvt check-loop check-outline check-spares
 
-.PHONY: checks signoff checks-selftest cell-models $(CHECKS)
+.PHONY: checks signoff checks-selftest cell-models $(CHECKS) check-spares-placed spares-selftest
 
 # cell models from the slow corner's Liberty
 cell-models:
@@ -65,6 +65,24 @@ check-outline:
 	python3 scripts/check_outline.py --def $(CHECK_DEF) --interface doc/interface.rst 2>&1 | tee $(CHECK_LOGS)/outline.log; \
 	outline=$$?; \
 	test $$floorplan -eq 0 -a $$outline -eq 0
+
+# spare cells
+# The final layout is held to the spare stage's own result, so that a spare
+# that a later stage removed, resized or moved is caught.
+SPARE_REFERENCE ?= $(CHECK_RESULTS)/3_spares.def
+check_spares = python3 scripts/check_spares.py --lef $(SC_LEF) $(MACRO_LEF) --cells "$(SPARE_CELLS)" \
+    --tie $(SPARE_TIE) --pitch "$(SPARE_PITCH)" --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO)
+
+check-spares:
+	@mkdir -p $(CHECK_LOGS)
+	$(check_spares) --def $(CHECK_DEF) --reference $(SPARE_REFERENCE) --stage final \
+	    --report $(CHECKS_DIR)/spares.rpt 2>&1 | tee $(CHECK_LOGS)/spares.log
+
+# spare cells before the chains are stitched
+check-spares-placed:
+	@mkdir -p $(CHECK_LOGS)
+	$(check_spares) --def $(SPARE_REFERENCE) --stage placed \
+	    --report $(CHECKS_DIR)/spares_placed.rpt 2>&1 | tee $(CHECK_LOGS)/spares_placed.log
 
 # every check, each run even when another fails
 checks:
@@ -147,3 +165,31 @@ checks-selftest: cell-models
 	    python3 scripts/check_outline.py --def $(SELFTEST_DIR)/pins_swapped.def --interface doc/interface.rst; \
 	if [ $$missed -ne 0 ]; then echo "selftest: $$missed bad inputs not caught"; exit 1; fi; \
 	echo "selftest: every bad input was caught"
+
+# damaged spares
+# Each fault is applied to the final layout in memory and must fail the
+# check with its own line. The layout's other faults do not count.
+SPARE_SELFTEST := $(CHECKS_DIR)/spares_selftest
+
+spares-selftest:
+	@mkdir -p $(SPARE_SELFTEST); \
+	missed=0; \
+	expect() { \
+	    name=$$1; pattern=$$2; \
+	    log=$(SPARE_SELFTEST)/$$name.log; \
+	    echo "spares-selftest: $$name"; \
+	    if $(check_spares) --def $(CHECK_DEF) --reference $(SPARE_REFERENCE) --stage final --damage $$name \
+	        --report $(SPARE_SELFTEST)/$$name.rpt > $$log 2>&1; then \
+	        echo "  not caught (see $$log)"; missed=$$((missed + 1)); \
+	    elif ! grep -qE "$$pattern" $$log; then echo "  failed without the expected fault (see $$log)"; missed=$$((missed + 1)); \
+	    else grep -E "^check_spares: damage" $$log | sed 's/^/  /'; grep -E "$$pattern" $$log | head -3 | sed 's/^/  caught: /'; fi; \
+	}; \
+	expect removed "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ is missing against the reference"; \
+	expect resized "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ is [A-Za-z0-9_]+, the reference has "; \
+	expect moved "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ is at .*, the reference has "; \
+	expect kind_missing "^FAIL spare_[0-9]+ holds 0 of kind "; \
+	expect untied "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ is on .*, not spare_[0-9]+_low"; \
+	expect output_loaded "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ drives [1-9][0-9]* loads"; \
+	expect clock_open "^FAIL spare_[0-9]+_flop_[0-9]+ CLK does not reach clk or pclk"; \
+	if [ $$missed -ne 0 ]; then echo "spares-selftest: $$missed faults not caught"; exit 1; fi; \
+	echo "spares-selftest: every fault was caught"
