@@ -175,6 +175,66 @@ that script does not hold:
   ``scan_en``, ``scan_in``, ``scan_out``) must follow it group by group,
   and every signal pin must be named.
 
+Spare cells
+-----------
+
+The spare stage places groups of spare cells on a grid over the standard
+cell area for metal-only changes after tape-out. ``check-spares`` runs
+``scripts/check_spares.py`` on the final DEF and holds it to the spare
+stage's own result (``3_spares.def`` in the same results folder), so that
+a spare that a later stage removed, resized or moved is found. The mix, the
+tie cell, the pitch, the reach and the macro halo come from
+``flow/config.mk`` (``SPARE_CELLS``, ``SPARE_TIE``, ``SPARE_PITCH``,
+``SPARE_REACH_X``, ``SPARE_REACH_Y``, ``MACRO_HALO``), and the pin
+directions from the kit's LEF. The final DEF is read in about 10 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - groups
+     - one group ``spare_NN`` at every grid point that clears the macros, within the reach of its point and clear of every macro's halo
+   * - mix
+     - in each group, exactly the count of each kind with its master, plus the tie cell ``spare_NN_tie``
+   * - reference
+     - every spare of the spare stage present, with the same master, location and orientation, and no spare added
+   * - status
+     - ``FIXED`` in the DEF, which is how the database writes a firm cell
+   * - inputs
+     - every signal input on ``spare_NN_low``, which the group's tie cell alone drives and only the group's own cells load
+   * - outputs
+     - unconnected, or on a net without a load
+   * - flops
+     - ``D`` on ``spare_NN_low``, ``CLK`` back through buffers, inverters and clock gates to ``clk`` or ``pclk``, ``SE`` back through buffers to ``scan_en``
+   * - chains
+     - ``SI`` driven by a scan flop's ``QN`` or the ``scan_in`` path, and ``QN`` loading only scan inputs or the path of buffers to a ``scan_out`` port
+   * - units
+     - at least one group, counted by the centre of its bounding box, inside the bounding box of each unit's registers
+
+The registers are the scan flops (``SDFH*``) other than the spares, and
+each is given to its unit by its instance name. The seven units of each lane
+and the six shared units are listed in the script. The reset synchronizers
+belong to no unit and are only counted. For every unit the report gives the
+number of registers, the groups inside their bounding box, and the largest
+Manhattan distance from a register to the nearest spare of each kind,
+measured between cell centres. The last row gives the worst of each column.
+The report is written to ``build/checks/spares.rpt``.
+
+You can check the spare stage on its own, for example in a placement run,
+with ``make check-spares-placed``. It reads ``3_spares.def`` without a
+reference, and the flops' ``SI`` and ``QN`` may then be open, because the
+chains are stitched along the clock tree afterwards. Give another folder
+with ``CHECK_RESULTS`` or another file with ``SPARE_REFERENCE``.
+
+``make spares-selftest`` damages the final layout in memory, one fault at a
+time, in the middle group: a spare removed, a spare given another master, a
+spare moved by 1.08 um, every cell of one kind removed, an input moved to a
+functional net, an output given a functional load, and a flop's ``CLK``
+disconnected. Each run must fail with the line that names its fault, and
+the target prints the fault that was applied and the line that caught it.
+Faults that the layout already has do not count for the self-test.
+
 Clock slew
 ----------
 
