@@ -71,6 +71,10 @@ SPARE_CELLS := inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 2 nand2 NAND2x1_ASA
                tiehi TIEHIx1_ASAP7_75t_L 1 tielo TIELOx1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 3
 SPARE_TIE := TIELOx1_ASAP7_75t_L
 SPARE_PITCH := 27 18.9
+# The grid starts 1.35 x 7.29 um in from the core's lower-left corner, which
+# puts a group in every unit's region, the thin strip of a coefficient
+# buffer's registers and the row under the north pins included.
+SPARE_ORIGIN := 1.35 7.29
 SPARE_REACH_X := 4
 SPARE_REACH_Y := 1.5
 

@@ -27,10 +27,13 @@ set reach_x [expr {round([flow::env SPARE_REACH_X] * $dbu)}]
 set reach_y [expr {round([flow::env SPARE_REACH_Y] * $dbu)}]
 set halo [expr {round([flow::env MACRO_HALO] * $dbu)}]
 set core [$block getCoreArea]
+lassign [flow::env SPARE_ORIGIN] origin_x origin_y
+set origin_x [expr {[$core xMin] + round($origin_x * $dbu)}]
+set origin_y [expr {[$core yMin] + round($origin_y * $dbu)}]
 set points {}
-for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y + $reach_y <= [$core yMax]} {incr y $pitch_y} {
-    for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x + $reach_x <= [$core xMax]} {incr x $pitch_x} {
-        set clear 1
+for {set y $origin_y} {$y + $reach_y <= [$core yMax]} {incr y $pitch_y} {
+    for {set x $origin_x} {$x + $reach_x <= [$core xMax]} {incr x $pitch_x} {
+        set clear [expr {$x - $reach_x >= [$core xMin] && $y - $reach_y >= [$core yMin]}]
         foreach macro [flow::macros] {
             set box [$macro getBBox]
             if {$x + $reach_x > [$box xMin] - $halo && $x - $reach_x < [$box xMax] + $halo

@@ -299,6 +299,7 @@ def main():
     parser.add_argument("--cells", required=True, help="SPARE_CELLS")
     parser.add_argument("--tie", required=True, help="SPARE_TIE")
     parser.add_argument("--pitch", required=True, help="SPARE_PITCH")
+    parser.add_argument("--origin", required=True, help="SPARE_ORIGIN")
     parser.add_argument("--reach", default="0 0", help="SPARE_REACH_X and SPARE_REACH_Y")
     parser.add_argument("--halo", type=float, default=0.0, help="MACRO_HALO")
     parser.add_argument("--stage", choices=("placed", "final"), default="final")
@@ -311,6 +312,7 @@ def main():
     mix = parse_mix(args.cells.split())
     pitch_x, pitch_y = map(float, args.pitch.split())
     reach_x, reach_y = map(float, args.reach.split())
+    origin_x, origin_y = map(float, args.origin.split())
     masters, site_height = read_lef(args.lef)
     for kind, master, count in mix + [("tie", args.tie, 1)]:
         if master not in masters:
@@ -475,11 +477,11 @@ def main():
     span_x, span_y = round(reach_x * dbu), round(reach_y * dbu)
     halo = round(args.halo * dbu)
     points = []
-    y = low_y + step_y // 2
+    y = low_y + round(origin_y * dbu)
     while y + span_y <= high_y:
-        x = low_x + step_x // 2
+        x = low_x + round(origin_x * dbu)
         while x + span_x <= high_x:
-            if not any(x + span_x > box[0] - halo and x - span_x < box[2] + halo
+            if x - span_x >= low_x and y - span_y >= low_y and not any(x + span_x > box[0] - halo and x - span_x < box[2] + halo
                        and y + span_y > box[1] - halo and y - span_y < box[3] + halo for box in macros):
                 points.append((x, y))
             x += step_x

@@ -71,7 +71,7 @@ check-outline:
 # that a later stage removed, resized or moved is caught.
 SPARE_REFERENCE ?= $(CHECK_RESULTS)/3_spares.def
 check_spares = python3 scripts/check_spares.py --lef $(SC_LEF) $(MACRO_LEF) --cells "$(SPARE_CELLS)" \
-    --tie $(SPARE_TIE) --pitch "$(SPARE_PITCH)" --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO)
+    --tie $(SPARE_TIE) --pitch "$(SPARE_PITCH)" --origin "$(SPARE_ORIGIN)" --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO)
 
 check-spares:
 	@mkdir -p $(CHECK_LOGS)
@@ -79,7 +79,7 @@ check-spares:
 	    --report $(CHECKS_DIR)/spares.rpt 2>&1 | tee $(CHECK_LOGS)/spares.log
 
 # spare cells before the chains are stitched
-check-spares-placed:
+check-spares-placed: spares
 	@mkdir -p $(CHECK_LOGS)
 	$(check_spares) --def $(SPARE_REFERENCE) --stage placed \
 	    --report $(CHECKS_DIR)/spares_placed.rpt 2>&1 | tee $(CHECK_LOGS)/spares_placed.log
