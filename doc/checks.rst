@@ -35,11 +35,15 @@ target of its own.
      - ``check-outline``
      - 2:1 die within a row height, utilization, pin sides and pin order
      - database and DEF
+   * - spare cells
+     - ``check-spares``
+     - every group holds the mix, inputs tied, outputs open but for the scan output, none moved, resized or removed, a group in every unit's register region
+     - DEF, and the spare stage's DEF
 
 Running the checks
 ------------------
 
-``make checks`` runs all five, goes on when one fails, prints the run time
+``make checks`` runs all six, goes on when one fails, prints the run time
 of each and a summary, and fails if any check failed. ``make signoff``
 builds the layout and its GDS with the flow's ``gds`` target, runs
 ``signoff run signoff/rdoq.toml --release`` with its results in

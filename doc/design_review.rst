@@ -178,3 +178,36 @@ Findings of the project's own review
      - low
      - The interface document states the outcome: such an access may end with ``apb_pslverr`` for 4 cycles of ``pclk``, and is served from the fifth.
      - run ``core_reset``
+
+Findings of the release 1.0 review
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Release 1.0 has no spare cells, so a change of function after tape-out needs every mask again.
+     - high
+     - Groups of 18 spares on a 27 x 18.9 um grid, inputs tied, outputs open, fixed and kept out of repair; the spare flops sit on the scan chains (specification, section Spare cells).
+     - ``make check-spares`` and ``make spares-selftest`` (seven damaged layouts, each caught); sign-off's equiv, structure, placement, crossings and lvs on the first layout with spares
+   * - S2
+     - The tree stage read -139.6 ps of setup before repair on layout-9, and repair added 1,560 cells: the last flop of each restitched chain drove a bare wire across the die to its scan output port, on a net that also feeds logic.
+     - medium
+     - Each chain ends in a buffer beside its last flop.
+     - the tree stage's unrepaired timing in the flow log (+7.0 ps, 345 setup cells, on the first layout with the fix)
+   * - S3
+     - 655 of layout-9's 1,543 hold buffers padded paths that passed, because the 10 ps hold margin was not measured.
+     - medium
+     - The gap between the flow's extraction and sign-off's was measured endpoint by endpoint (at most 6.9 ps at FF), and the margin is 8 ps.
+     - runs/hold_gap.rst; the hold census of the final stage
+   * - S4
+     - The constraints stated no clock-path transition, and layout-9's trunk nets reached 68.6 ps at SS, over sign-off's 60 ps clock slew bar.
+     - medium
+     - ``set_max_transition -clock_path 60`` on both clocks, the tree aimed at 55 ps, and every stage from global route on fails on a clock pin over the limit.
+     - runs/clock_slew.rst; the clock slew report of each stage

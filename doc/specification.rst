@@ -446,8 +446,10 @@ invert), swapped in after the floorplan, stitched by location after
 global placement, and stitched again along the clock tree once it is built,
 so that nearly every hop joins two flops on one clock leaf and needs no
 hold buffer. K = 8 chains: chains 0 to 6 hold the ``clk`` flops and
-chain 7 the ``pclk`` flops, and no chain ends on a synchronizer's first
-stage. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. The
+chain 7 the ``pclk`` flops, the spare flops included, and no chain ends on
+a synchronizer's first stage. Each chain ends in a buffer beside its last
+flop, which drives the wire to the scan output, because that flop can sit
+far from the port and its QN also drives logic. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. The
 flow's constraints leave ``scan_en`` free, so that the flow sees the shift
 paths through the clock gates and repairs their hold; only the sign-off
 modes hold it by case analysis.
@@ -476,6 +478,89 @@ trellises. The APB interface and the cost generator sit in the centre gap
 under the north pins, and the distributor and the merger at the centre of
 the south edge, under the bus pins, which follow the pin order in the
 interface document.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a change of a few registers and
+a few tens of gates can later be made in the metal layers alone. They stand
+in groups on a grid of 27 x 18.9 um (500 sites by 70 rows), which starts
+1.35 um right of and 7.29 um above the core's lower-left corner. A grid
+point is dropped where its group, with 4 um of room on either side and
+1.5 um above and below, would leave the core or reach a macro or its halo.
+This leaves 57 groups: 42 in the south band and 15 in the centre gap
+between the macros. The pitch keeps most registers
+within about 22 um of a group, a few gate delays of wire at the slow
+corner, and the spares at about 1.5% of the placed cells. The origin puts a
+group inside the region of every unit, the survivor memory's logic beside
+its SRAM and the row of the cost generator and APB slave under the north
+pins included. It leaves the upper part of the two channels between each
+lane's cost SRAMs without a group. Each group holds the cells below, 18
+spares and the tie cell that ties their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - use in a change
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - polarity, select of a mux
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+     - delay, fanout
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - enables, set and clear terms
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - compare, parity, inversion under control
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - two-input mux with an ``inv`` on the select
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - a new constant
+   * - ``flop``
+     - ``SDFHx1``
+     - 3
+     - a new register
+   * - tie
+     - ``TIELOx1``
+     - 1
+     - holds the spares' inputs low
+
+A spare is named ``spare_NN_KIND_I`` (group NN, index I), its tie cell
+``spare_NN_tie`` and the tie net ``spare_NN_low``. Every input of a spare is
+on the tie net and every gate output is open. The spares are placed after
+global placement, then fixed, and the gates and the tie nets are marked
+dont_touch, so that repair, resizing and fill leave them alone. The layout
+tool refuses to rewire a cell that is marked dont_touch, so a change must
+clear the mark of each spare that it uses.
+
+A spare flop is a scan flop like every other register. Its D is tied low,
+its clock is the ungated clock of its region, and its scan enable is that
+of its nearest register. It joins the scan chains when they are stitched
+along the tree, and is marked dont_touch from then on. A register built from
+a spare is therefore scannable without a change to the chains: a change
+rewires D and adds loads to QN, which already drives the next scan input.
+A group's flops take the clock domain with the most registers in its grid
+cell, so the group among the APB slave's registers takes ``pclk`` and the
+others ``clk``. A new register that
+must follow a lane's clock gate takes the gate's enable in logic, with the
+``ao22`` as a hold mux.
 
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the
 supply pins are on M9. Static IR drop stays within 3% a rail, with 2.0 mW
