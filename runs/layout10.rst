@@ -215,11 +215,13 @@ Sign-off
 
 Sign-off ran ``signoff run signoff/rdoq.toml --only
 equiv,slack,clocks,electrical -j 8`` on layout-10, so its verdict is
-PARTIAL and no sign-off. Equiv, slack and electrical passed::
+PARTIAL and no sign-off. All four checks passed::
 
     PASS  equiv        6 of 6 items passed, 108 s
     PASS  electrical   13 of 13 items passed, 952 s
     PASS  slack        36 of 36 items passed, 955 s
+    PASS  clocks       16 of 16 items passed, 1764 s
+    figures: period_ns=1.111 setup_slack_ns=0.04624 hold_slack_ns=0.009273
 
 The worst slacks in its ``func`` reports, against layout-9's:
 
@@ -246,7 +248,7 @@ The worst slacks in its ``func`` reports, against layout-9's:
      - +9.3
 
 Hold at FF reads 0.9 ps below the flow's +10.2 ps, inside the measured
-gap. The ``clocks`` check had not finished when this record was written.
+gap.
 
 Not run or not met
 ------------------
