@@ -258,6 +258,7 @@ Not run or not met
   base. The project's checks other than ``check-spares`` were not run on it.
 - The regular grid leaves the upper channels between the cost SRAMs without
   a group (see above).
-- The 1.1 base has not been rebuilt from a fresh clone, so it is not yet
-  shown that a fresh clone gives the same final DEF.
+- A fresh clone rebuilt the spare stage in CI, and its DEF equals this
+  build's apart from the date line. The final DEF was not rebuilt from a
+  fresh clone.
 - The layout picture marks the groups of this layout.
