@@ -291,6 +291,65 @@ def damage(layout, name, masters, mix):
     progress(f"damage {name}: {plain(victim)}")
 
 
+def macro_boxes(layout, masters):
+    """Return the outline of every macro in the layout, in DEF units."""
+    macros = []
+    for name, (master_name, status, x, y, orient) in layout.components.items():
+        master = masters.get(master_name)
+        if master is not None and master.kind == "BLOCK":
+            width, height = round(master.width * layout.dbu), round(master.height * layout.dbu)
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((x, y, x + width, y + height))
+    return macros
+
+
+def grid_points(layout, masters, site_height, pitch, origin, reach, halo):
+    """Return the grid points, in DEF units, whose group clears the core's edge and every macro's halo."""
+    dbu = layout.dbu
+    low_x = min(row[0] for row in layout.rows)
+    low_y = min(row[1] for row in layout.rows)
+    high_x = max(row[0] + row[2] * row[3] for row in layout.rows)
+    row_height = round(site_height * dbu) if site_height else 0
+    high_y = max(row[1] for row in layout.rows) + row_height
+    macros = macro_boxes(layout, masters)
+    step_x, step_y = round(pitch[0] * dbu), round(pitch[1] * dbu)
+    span_x, span_y = round(reach[0] * dbu), round(reach[1] * dbu)
+    halo = round(halo * dbu)
+    points = []
+    y = low_y + round(origin[1] * dbu)
+    while y + span_y <= high_y:
+        x = low_x + round(origin[0] * dbu)
+        while x + span_x <= high_x:
+            if x - span_x >= low_x and y - span_y >= low_y and not any(
+                    x + span_x > box[0] - halo and x - span_x < box[2] + halo
+                    and y + span_y > box[1] - halo and y - span_y < box[3] + halo for box in macros):
+                points.append((x, y))
+            x += step_x
+        y += step_y
+    return points
+
+
+def unit_registers(layout, masters):
+    """Return the centres of each unit's registers, spares left out, and a count of the others by prefix."""
+    dbu = layout.dbu
+    registers = {unit: [] for unit in UNITS}
+    others = {}
+    for name, (master_name, status, x, y, orient) in layout.components.items():
+        if not master_name.startswith("SDFH") or SPARE_NAME.match(name):
+            continue
+        master = masters.get(master_name)
+        centre = (x + master.width * dbu / 2, y + master.height * dbu / 2) if master else (x, y)
+        text = plain(name)
+        unit = next((unit for unit in UNITS if text.startswith(unit + ".") or text.startswith(unit + "$")), None)
+        if unit is None:
+            prefix = re.split(r"[.$]", text)[0]
+            others[prefix] = others.get(prefix, 0) + 1
+        else:
+            registers[unit].append(centre)
+    return registers, others
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cell groups of a layout.")
     parser.add_argument("--def", dest="layout", required=True)
@@ -460,32 +519,11 @@ def main():
     progress(f"counts checked against a mix of {per_group} cells a group")
 
     # check the grid
-    low_x = min(row[0] for row in layout.rows)
-    low_y = min(row[1] for row in layout.rows)
-    high_x = max(row[0] + row[2] * row[3] for row in layout.rows)
-    row_height = round(site_height * dbu) if site_height else 0
-    high_y = max(row[1] for row in layout.rows) + row_height
-    macros = []
-    for name, (master_name, status, x, y, orient) in layout.components.items():
-        master = masters.get(master_name)
-        if master is not None and master.kind == "BLOCK":
-            width, height = round(master.width * dbu), round(master.height * dbu)
-            if orient in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            macros.append((x, y, x + width, y + height))
-    step_x, step_y = round(pitch_x * dbu), round(pitch_y * dbu)
-    span_x, span_y = round(reach_x * dbu), round(reach_y * dbu)
+    points = grid_points(layout, masters, site_height, (pitch_x, pitch_y), (origin_x, origin_y),
+                         (reach_x, reach_y), args.halo)
+    macros = macro_boxes(layout, masters)
     halo = round(args.halo * dbu)
-    points = []
-    y = low_y + round(origin_y * dbu)
-    while y + span_y <= high_y:
-        x = low_x + round(origin_x * dbu)
-        while x + span_x <= high_x:
-            if x - span_x >= low_x and y - span_y >= low_y and not any(x + span_x > box[0] - halo and x - span_x < box[2] + halo
-                       and y + span_y > box[1] - halo and y - span_y < box[3] + halo for box in macros):
-                points.append((x, y))
-            x += step_x
-        y += step_y
+    span_x, span_y = round(reach_x * dbu), round(reach_y * dbu)
     progress(f"{len(points)} grid points clear of {len(macros)} macros at a pitch of {pitch_x} by {pitch_y} um")
     for index, point in enumerate(points):
         if f"{index:02d}" not in groups:
@@ -625,20 +663,7 @@ def main():
             if kind in places:
                 master = masters[master_name]
                 places[kind].append((x + master.width * dbu / 2, y + master.height * dbu / 2))
-    registers = {unit: [] for unit in UNITS}
-    others = {}
-    for name, (master_name, status, x, y, orient) in layout.components.items():
-        if not master_name.startswith("SDFH") or SPARE_NAME.match(name):
-            continue
-        master = masters.get(master_name)
-        centre = (x + master.width * dbu / 2, y + master.height * dbu / 2) if master else (x, y)
-        text = plain(name)
-        unit = next((unit for unit in UNITS if text.startswith(unit + ".") or text.startswith(unit + "$")), None)
-        if unit is None:
-            prefix = re.split(r"[.$]", text)[0]
-            others[prefix] = others.get(prefix, 0) + 1
-        else:
-            registers[unit].append(centre)
+    registers, others = unit_registers(layout, masters)
     centres = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2] for box in boxes.values()] or
                           numpy.zeros((0, 2)))
     table = []

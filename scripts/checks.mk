@@ -23,7 +23,7 @@ CHECK_LOGS := $(CHECKS_DIR)/logs
 
 CHECKS := check-scan check-reset check-slvt check-loop check-outline check-spares
 
-.PHONY: checks signoff checks-selftest cell-models $(CHECKS) check-spares-placed spares-selftest
+.PHONY: checks signoff checks-selftest cell-models $(CHECKS) check-spares-placed spares-selftest spare-grid
 
 # cell models from the slow corner's Liberty
 cell-models:
@@ -83,6 +83,13 @@ check-spares-placed: spares
 	@mkdir -p $(CHECK_LOGS)
 	$(check_spares) --def $(SPARE_REFERENCE) --stage placed \
 	    --report $(CHECKS_DIR)/spares_placed.rpt 2>&1 | tee $(CHECK_LOGS)/spares_placed.log
+
+# rank spare grids on the placed layout (not a check; it chose SPARE_PITCH and
+# SPARE_ORIGIN, and its output is kept in the run record)
+SPARE_GRID_PITCHES ?= 27x18.9 24x21.6 21.6x24.3 30x17.01 18.9x27
+spare-grid:
+	python3 scripts/spare_grid.py --def $(RESULTS_DIR)/3_place.def --lef $(SC_LEF) $(MACRO_LEF) \
+	    --pitches $(SPARE_GRID_PITCHES) --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO)
 
 # every check, each run even when another fails
 checks:
