@@ -70,11 +70,13 @@ SPARE_CELLS := inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 2 nand2 NAND2x1_ASA
                aoi22 AOI22x1_ASAP7_75t_L 1 xor2 XOR2x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 \
                tiehi TIEHIx1_ASAP7_75t_L 1 tielo TIELOx1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 3
 SPARE_TIE := TIELOx1_ASAP7_75t_L
-SPARE_PITCH := 27 18.9
-# The grid starts 1.35 x 7.29 um in from the core's lower-left corner, which
-# puts a group in every unit's region, the thin strip of a coefficient
-# buffer's registers and the row under the north pins included.
-SPARE_ORIGIN := 1.35 7.29
+# The pitch and origin come from scripts/spare_grid.py (make spare-grid) on
+# the placed layout: of the grids of 40 to 70 groups that put at least two
+# points in every unit's register region, this one keeps every register
+# nearest to a group. It puts a column in both channels between each lane's
+# cost SRAMs.
+SPARE_PITCH := 21.6 24.3
+SPARE_ORIGIN := 22.14 12.96
 SPARE_REACH_X := 4
 SPARE_REACH_Y := 1.5
 
@@ -99,8 +101,10 @@ CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW := 40
 # The tree builder aims this slew at the register clock pins only. At 60 ps
 # the routed trunk nets reached 69 ps at SS, over the clock-path limit of the
-# constraints, and 55 ps keeps every pin of the tree under 60 ps.
-CTS_MAX_SLEW := 55
+# constraints. At 55 ps a trunk that also feeds two SRAM clock buffers read
+# 60.3 ps at global route on the layout with the finer spare grid; 50 ps
+# leaves room for the buffers that the tree builder does not see.
+CTS_MAX_SLEW := 50
 
 # routing
 # Fill after routing is plain filler, because decap cells placed then can

@@ -24,6 +24,18 @@ set cts_args [list -buf_list [flow::env CTS_BUFFERS] -root_buf [flow::env CTS_RO
 flow::hook cts_options
 clock_tree_synthesis {*}$cts_args
 
+# A leaf that also drives tree buffers or a clock gate is a trunk node: its
+# parent can be the root net, whose wire to a far SRAM buffer broke the
+# clock slew limit. Only leaves that drive registers alone are taken.
+proc register_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} { return 0 }
+    }
+    return 1
+}
+
 # hang the SRAMs on the register tree
 # Each SRAM gets a clock buffer of its own beside the leaf buffer nearest its
 # clock pin. Hung on a leaf net instead, the SRAM's long wire slowed the edges
@@ -34,7 +46,11 @@ clock_tree_synthesis {*}$cts_args
 # padding, and the setup slack into and out of the SRAMs (over 300 ps at
 # the slow corner) pays for it. The walk up never passes a clock gate. Two
 # levels up, the wires to the SRAMs loaded the lane clock gates' outputs and
-# delayed every register of the lanes.
+# delayed every register of the lanes. The buffer's wire lengthens a trunk
+# net that the tree builder did not see, which is why the tree aims below
+# the clock-path limit (CTS_MAX_SLEW). Beside the tree buffer instead, it
+# left the trunk alone but drove 77 um to the SRAM, whose pin then read
+# 68.9 ps at SS.
 set sram_clock_lift 1
 set index 0
 foreach {macro net} $sram_clocks {
@@ -46,6 +62,7 @@ foreach {macro net} $sram_clocks {
     foreach leaf [flow::clock_leaves $net] {
         set driver [flow::net_driver $leaf]
         if {$driver eq "" || [flow::single_input $driver] eq ""} continue
+        if {![register_leaf $leaf]} continue
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
