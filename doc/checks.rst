@@ -242,39 +242,57 @@ Faults that the layout already has do not count for the self-test.
 Clock slew
 ----------
 
-``constraints/rdoq.sdc`` sets no ``set_max_transition -clock_path``, so
-the project measures no clock slew of its own. Sign-off's clock check
-holds the clock pins' slew at the typical corner to its kit limit.
+``constraints/rdoq.sdc`` limits the clock-path transition of ``clk`` and
+``pclk`` to 60 ps (``set_max_transition -clock_path``). The flow's stage
+report ``flow::report_clock_slew`` (flow/lib.tcl) gives the worst clock
+pin of each clock at each corner that the flow times, and fails every
+stage from global route on where a pin is over the limit; at the tree
+stage, on estimated wires, it only warns. It failed the stage on two trial
+layouts of the 1.1 base, at 83.1 ps and 60.3 ps at SS (runs/layout11.rst).
+Sign-off's clock check holds the clock pins' slew at the typical corner to
+60 ps on its own.
 
 Results
 -------
 
 The checks ran in ``make signoff`` on layout-9 (record run, runs record
-Sign-off and release 1.0 of layout-9), on the final netlist and DEF, with
-the slow corner's parasitics that sign-off extracted. Times include the
-cell models and the simulation build where a check makes them.
+Sign-off and release 1.0 of layout-9) and on layout-11 (record run of
+release 1.1, runs/layout11.rst), on the final netlist and DEF, with the
+slow corner's parasitics that sign-off extracted. Times are layout-11's
+and include the cell models and the simulation build where a check makes
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - layout-9
+     - layout-11
      - run time
    * - scan shift
      - pass: 7 chains of 2,192 flops on ``clk`` and one of 86 on ``pclk``, 15,430 in all
-     - 29 s
+     - pass: 7 chains of 2,219 flops on ``clk`` and one of 89 on ``pclk``, 15,622 in all, the 192 spare flops included
+     - 6.5 min
    * - known outputs after reset
+     - pass (RTL) in all three runs
      - pass (RTL) in all three runs
      - 2 s
    * - SLVT share
      - pass: 3,822 of 69,994 cells, 5.46%
-     - 24 s
+     - pass: 3,092 of 71,103 cells, 4.35%
+     - 20 s
    * - trellis loop
      - pass: 878 registers, 10,945 pairs, worst slack 57.9 ps (lane 1, ``path_metric_1[0]`` to ``path_metric_0[16]``), none under an exception
-     - 7.8 min
+     - pass: 878 registers, 10,945 pairs, worst slack 41.9 ps (lane 1, ``path_metric_0[0]`` to ``path_metric_0[17]``), none under an exception
+     - 6.4 min
    * - outline and pins
      - pass: die 331.34 x 165.78 um, 54.5% of the core, 228 south and 102 north pins in order, 8 chains
-     - 7 s
+     - pass: the same die, 228 south pins and 8 north pin groups in order
+     - 11 s
+   * - spare cells
+     - (no spares)
+     - pass: 64 groups, 1,216 cells, every register within 29.6 um of a spare of each kind
+     - 14 s
 
 Bad inputs
 ----------

@@ -194,20 +194,30 @@ Findings of the release 1.0 review
    * - S1
      - Release 1.0 has no spare cells, so a change of function after tape-out needs every mask again.
      - high
-     - Groups of 18 spares on a 27 x 18.9 um grid, inputs tied, outputs open, fixed and kept out of repair; the spare flops sit on the scan chains (specification, section Spare cells).
-     - ``make check-spares`` and ``make spares-selftest`` (seven damaged layouts, each caught); sign-off's equiv, structure, placement, crossings and lvs on the first layout with spares
+     - 64 groups of 18 spares on a 21.6 x 24.3 um grid, inputs tied, outputs open, fixed and kept out of repair; the spare flops sit on the scan chains (specification, section Spare cells).
+     - ``make check-spares`` and ``make spares-selftest`` (seven damaged layouts, each caught); scan shift through the chains with the spare flops; SIGNOFF PASS on layout-11 in the record and release runs, with no entry for the spares (runs/layout11.rst)
    * - S2
      - The tree stage read -139.6 ps of setup before repair on layout-9, and repair added 1,560 cells: the last flop of each restitched chain drove a bare wire across the die to its scan output port, on a net that also feeds logic.
      - medium
      - Each chain ends in a buffer beside its last flop.
-     - the tree stage's unrepaired timing in the flow log (+7.0 ps, 345 setup cells, on the first layout with the fix)
+     - the tree stage's unrepaired timing in the flow log (+7.0 ps, 345 setup cells, on the first layout with the fix; +5.1 ps on layout-11)
    * - S3
      - 655 of layout-9's 1,543 hold buffers padded paths that passed, because the 10 ps hold margin was not measured.
      - medium
      - The gap between the flow's extraction and sign-off's was measured endpoint by endpoint (at most 6.9 ps at FF), and the margin is 8 ps.
-     - runs/hold_gap.rst; the hold census of the final stage
+     - runs/hold_gap.rst; the hold census of the final stage (1,178 buffers, 287 padding, on layout-11)
    * - S4
      - The constraints stated no clock-path transition, and layout-9's trunk nets reached 68.6 ps at SS, over sign-off's 60 ps clock slew bar.
      - medium
-     - ``set_max_transition -clock_path 60`` on both clocks, the tree aimed at 55 ps, and every stage from global route on fails on a clock pin over the limit.
+     - ``set_max_transition -clock_path 60`` on both clocks, the tree aimed at 50 ps (55 ps on layout-10, see S5), and every stage from global route on fails on a clock pin over the limit.
      - runs/clock_slew.rst; the clock slew report of each stage
+   * - S5
+     - On the first layout with the finer spare grid the SRAM clock tap of the survivor memory walked up from a tree buffer that also drives a lane clock gate to the root net: 83.1 ps at SS at global route. With that fixed, a trunk that also feeds two SRAM clock buffers read 60.3 ps.
+     - medium
+     - The tap starts only from leaves that drive registers alone, and the tree aims at 50 ps, leaving room for the SRAM clock buffers that the tree builder does not see.
+     - the clock slew report of each stage (layout-11: 55.2 ps at SS, 46.9 ps at FF, final stage); the stage failed on both first trials
+   * - S6
+     - The first spare grid (27 x 18.9 um) put no group in the upper channels between each lane's cost SRAMs, so the branch metric's registers there lay up to 85 um from a spare.
+     - medium
+     - The grid is chosen by ``make spare-grid`` on the placed layout: 21.6 x 24.3 um, at least two groups in every unit's register region.
+     - ``make check-spares`` distance table on layout-11: at most 29.6 um from any register to a spare of each kind

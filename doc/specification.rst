@@ -484,18 +484,23 @@ Spare cells
 
 The base layers carry spare cells, so that a change of a few registers and
 a few tens of gates can later be made in the metal layers alone. They stand
-in groups on a grid of 27 x 18.9 um (500 sites by 70 rows), which starts
-1.35 um right of and 7.29 um above the core's lower-left corner. A grid
+in groups on a grid of 21.6 x 24.3 um (400 sites by 90 rows), which starts
+22.14 um right of and 12.96 um above the core's lower-left corner. A grid
 point is dropped where its group, with 4 um of room on either side and
 1.5 um above and below, would leave the core or reach a macro or its halo.
-This leaves 57 groups: 42 in the south band and 15 in the centre gap
-between the macros. The pitch keeps most registers
-within about 22 um of a group, a few gate delays of wire at the slow
-corner, and the spares at about 1.5% of the placed cells. The origin puts a
-group inside the region of every unit, the survivor memory's logic beside
-its SRAM and the row of the cost generator and APB slave under the north
-pins included. It leaves the upper part of the two channels between each
-lane's cost SRAMs without a group. Each group holds the cells below, 18
+This leaves 64 groups: 40 in the south band, 16 in the centre gap between
+the macros and 4 in each of the two channels between a lane's cost SRAMs.
+The grid was chosen by ``make spare-grid`` on the placed layout: of the
+grids of five pitches of about 510 um2 a group and every origin on a
+0.54 um step, those with 40 to 70 groups and at least two groups inside
+the bounding box of every unit's registers, this one keeps the largest
+distance from a register to a group smallest, about 27 um (29.6 um to the
+farthest kind on the final layout). That is a few gate delays of wire at
+the slow corner, and the spares come to about 1.7% of the placed cells.
+This grid puts a column in each 24 um channel between a lane's cost
+SRAMs, where the branch metric's wide registers sit; the first grid,
+27 x 18.9 um, had none there and left those registers up to 85 um from a
+spare. Each group holds the cells below, 18
 spares and the tie cell that ties their inputs.
 
 .. list-table::
@@ -557,7 +562,8 @@ along the tree, and is marked dont_touch from then on. A register built from
 a spare is therefore scannable without a change to the chains: a change
 rewires D and adds loads to QN, which already drives the next scan input.
 A group's flops take the clock domain with the most registers in its grid
-cell, so the group among the APB slave's registers takes ``pclk`` and the
+cell; a domain that wins no cell takes the group nearest the centre of its
+registers. So ``spare_60``, beside the APB slave, takes ``pclk`` and the
 others ``clk``. A new register that
 must follow a lane's clock gate takes the gate's enable in logic, with the
 ``ao22`` as a hold mux.
