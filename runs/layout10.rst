@@ -9,6 +9,9 @@ commit in the working build folder. Sign-off ran only the checks named
 below; the whole record run and the release run were not made, so layout-10
 is not signed off.
 
+Layout-10 is superseded by layout-11 (runs/layout11.rst), which changes
+the spare grid and the clock tree's aim and was signed off for release 1.1.
+
 Spare cells
 -----------
 
