@@ -11,7 +11,8 @@ its neighbours.
 Hand-off views
 --------------
 
-The views come from one run of the flow, the release run on layout-9,
+The views come from one run of the flow, the release run of release 1.1 on
+layout-11,
 and are built into ``build/flow/handoff/`` by ``make handoff``. Nothing in
 that folder is committed.
 
@@ -122,7 +123,7 @@ The block's ports are driven and loaded as its constraints state
 eats into those budgets.
 
 The tables below are read from ``rdoq_slow.lib`` and ``rdoq_fast.lib`` of
-the release run on layout-9 by ``make handoff-budgets``, at a data slew
+the release run on layout-11 by ``make handoff-budgets``, at a data slew
 of 20 ps, a clock slew of 40 ps and a load of 10 fF. Every value is
 referred to the block's clock pin, so the clock insertion delay inside the
 block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
@@ -136,15 +137,15 @@ block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
      - FF, early
      - FF, late
    * - ``clk``
-     - 176.9
-     - 251.5
-     - 108.8
-     - 168.4
+     - 212.7
+     - 276.6
+     - 132.9
+     - 171.4
    * - ``pclk``
-     - 53.4
-     - 62.6
-     - 33.5
-     - 40.2
+     - 56.5
+     - 67.5
+     - 34.9
+     - 41.3
 
 .. list-table:: Input constraints, worst of each bus (ps)
    :header-rows: 1
@@ -157,22 +158,22 @@ block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
      - hold, FF
    * - ``coef_valid``, ``coef_data``
      - ``clk``
-     - 123.0
-     - 158.1
-     - 58.5
-     - 95.2
+     - 114.4
+     - 171.3
+     - 51.2
+     - 111.2
    * - ``res_ready``
      - ``clk``
-     - 163.9
-     - 152.6
-     - 95.4
-     - 97.0
+     - 145.7
+     - 156.2
+     - 67.8
+     - 103.2
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pclk``
-     - 500.1
-     - 3.7
-     - 257.9
-     - 6.0
+     - 495.6
+     - 5.1
+     - 257.5
+     - 8.2
 
 .. list-table:: Clock to output, worst late and best early of each bus (ps)
    :header-rows: 1
@@ -185,22 +186,22 @@ block is part of it. ``apb_paddr[1:0]`` are unread and have no arcs.
      - early, FF
    * - ``coef_ready``
      - ``clk``
-     - 587.9
-     - 385.7
-     - 344.0
-     - 214.0
+     - 621.5
+     - 402.6
+     - 367.4
+     - 229.3
    * - ``res_valid``, ``res_data``
      - ``clk``
-     - 573.0
-     - 326.7
-     - 334.7
-     - 188.7
+     - 610.1
+     - 347.0
+     - 364.0
+     - 206.7
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
-     - 243.5
-     - 158.0
-     - 134.0
-     - 90.3
+     - 250.7
+     - 162.1
+     - 137.7
+     - 92.5
 
 When the core's clock tree clocks the block's clock pin earlier than the
 core's own registers by the block's insertion delay, the block's share of
@@ -218,25 +219,25 @@ the 5.0 ns APB budget and 300 ps of uncertainty.
      - outputs
      - left for the block
    * - ``coef_*``
-     - 374.6
-     - 411.0
+     - 391.0
+     - 408.8
      - 633
    * - ``res_*``
-     - 415.4
-     - 396.1
+     - 422.3
+     - 397.4
      - 633
    * - ``apb_*``
-     - 562.7
-     - 190.1
+     - 563.0
+     - 194.2
      - 4,700
 
-For hold, the hold value less the early insertion is at most -11.8 ps on
-any input bus at FF (``res_ready``), and the early clock-to-output less
-the late insertion is at least 20.2 ps on any output bus at FF
+For hold, the hold value less the early insertion is at most -21.7 ps on
+any input bus at FF (``coef_*``), and the early clock-to-output less
+the late insertion is at least 35.3 ps on any output bus at FF
 (``res_*``). With
 the budgets' minimum delay of 0 ps on both sides, each holds with the
 10 ps of hold uncertainty. At FF, the models give a minimum period of
-616 ps for ``clk``, and at SS 1,059 ps.
+624 ps for ``clk``, and at SS 1,075 ps.
 
 Software
 --------
@@ -275,16 +276,16 @@ The abstract closes M1 to M9 over the whole die, so the core must reach
 these straps from above, through V9, or lay its own M9 straps exactly on
 them.
 
-The block's static IR drop is 0.90% (6.3 mV) on layout-9 (run record
-Sign-off and release 1.0 of layout-9).
+The block's static IR drop is 0.92% (6.4 mV) on layout-11 (run record
+Layout-11: the 1.1 base with spare cells).
 That figure takes the activity of the testbench's sustained workload at
 TT, 2.0 mW for each 256x256 SRAM and 0.6 mW for the 256x64 as the
 specification states, and each rail fed at its 15 M9 pins as an ideal
 supply. It rests on the SRAMs' typical views, so it is an estimate. The
 drop of the core's grid up to those pins adds to it, so the core must
-keep its own share within the remaining 2.10% of the 3% limit. The same
-run gives 55.2 mW on the workload at TT (an estimate, 30.4 mW of it in
-the SRAMs), which is about 79 mA at 0.7 V.
+keep its own share within the remaining 2.08% of the 3% limit. The same
+run gives 56.3 mW on the workload at TT (an estimate, 30.4 mW of it in
+the SRAMs), which is about 80 mA at 0.7 V.
 
 Test
 ----
@@ -368,11 +369,21 @@ builds what it needs first:
 
 The ECO stage (``flow/eco.tcl``) starts from the routed database. It
 extracts the wires, repairs slew, capacitance, setup and hold (with a
-hold margin of 10 ps), places the new and resized cells, routes the nets
+hold margin of 8 ps), places the new and resized cells, routes the nets
 that they touch again, fills and saves ``5_eco``. Extracted wires cost
 hold about 8 ps against the global-route estimate, so the final stage
 starts from the repaired database. ``make finish ECO=0`` takes the routed
 database unrepaired.
+
+The ``spares`` stage (``make spares``, between placement and the tree)
+places 64 groups of spare cells on a 21.6 x 24.3 um grid, inputs tied low,
+outputs open, fixed and marked dont_touch; the specification's section
+Spare cells gives the mix, the grid and how a metal-only change uses them
+(clear the dont_touch mark of each spare it takes; a spare flop is already
+on a scan chain). ``make check-spares`` holds the final layout to the spare
+stage's result and names each spare that a later change rewired, moved or
+resized; the check has no list of spares in use, so after a change it
+fails on exactly the spares that the change took.
 
 For a release, time each model with sign-off's extraction of its own
 corner by giving the folder of the sign-off run's parasitics:
