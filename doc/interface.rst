@@ -322,11 +322,11 @@ frequency.
    * - 0x000
      - ID
      - read
-     - 0x5244_0001
+     - 0x5244_0002 (revision 2; revision 1 reads 0x5244_0001)
    * - 0x004
      - STATUS
      - read
-     - bit 0 WINDOW, bit 1 PENDING, bit 2 COMPLETE (``POSITION`` is 1,584), bits 7:4 BUSY (one bit a lane: the lane holds a block)
+     - bit 0 WINDOW, bit 1 PENDING, bit 2 COMPLETE (``POSITION`` is 1,584), bit 3 IDLE (revision 2; see Idle status), bits 7:4 BUSY (one bit a lane: the lane holds a block)
    * - 0x008
      - ERROR
      - read, write 1 to clear
@@ -364,6 +364,69 @@ cases:
 ``ERROR`` bits are sticky until written with 1 or cleared by the core
 reset. When a write of 1 to ``ERROR`` meets an error event in the same
 cycle of ``clk``, the bit stays set.
+
+Idle status
+-----------
+
+Revision 2 of the block (``ID`` 0x5244_0002) adds ``STATUS.IDLE``, so that
+firmware can tell when the block holds no block before it resets the core or
+ends a stream. In revision 1 (``ID`` 0x5244_0001) bit 3 of ``STATUS`` reads 0.
+
+``IDLE`` is 1 in a cycle of ``clk`` exactly when no block is taken or held
+anywhere in the block and no result beat is offered. A block counts as
+taken from the cycle after its first beat is taken on the coefficient bus
+up to and including the cycle in which its last result beat is taken on the
+result bus. As
+for the other ``STATUS`` fields, the core side samples ``IDLE`` in one cycle
+of ``clk``, after every earlier access has been served, and the read returns
+that cycle's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``IDLE``
+   * - after ``rst_n``, with no beat taken since
+     - 1
+   * - a block's first beat taken, its last beat not yet taken (a partial block)
+     - 0
+   * - a first beat with the frame bit held while earlier blocks finish (``STATUS.PENDING``)
+     - 0
+   * - the update window open (``STATUS.WINDOW``); the held frame beat is a block
+     - 0
+   * - a block completed with words of zero after a misplaced start, until its last result beat is taken
+     - 0
+   * - a lane holds a block (its ``BUSY`` bit is 1)
+     - 0
+   * - a result beat offered with ``res_ready`` low
+     - 0
+   * - the cycle after the last result beat's handshake, with no other block taken
+     - 1
+   * - a beat with start at 0 that arrives when a first beat is expected, which is dropped
+     - unchanged
+   * - a beat offered with ``coef_valid`` and not yet taken
+     - unchanged: such a beat is not taken
+   * - after ``presetn`` alone
+     - unchanged: an APB reset keeps the blocks in flight
+
+``IDLE`` cannot be read while the core is in reset: such an access ends
+with ``apb_pslverr`` (see Resets).
+
+To reset the core without losing a block, you must stop the producer first:
+
+1. Stop offering beats on the coefficient bus once the last block's last
+   beat has been taken.
+2. Keep taking results (``res_ready`` high), or ``IDLE`` stays 0.
+3. Read ``STATUS`` until ``IDLE`` is 1.
+4. Assert ``rst_n`` for its minimum length (see Resets).
+
+If the producer is not stopped, a race remains. A beat that is taken after
+the cycle in which ``IDLE`` was sampled, and before the synchronized
+``rst_n`` reaches the core, starts a block that the reset then loses. That
+span is at least the rest of the ``STATUS`` access (the crossing back to
+``pclk``), the time firmware takes to assert ``rst_n``, and the two cycles
+of the reset synchronizer. ``IDLE`` therefore tells you only that the block
+was empty when it was sampled.
 
 Resets
 ------
