@@ -4,6 +4,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# The kit and the flow's platforms come from the installed flow.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: set it to the installed flow folder, the one that holds platforms/asap7)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7),)
+$(error FLOW_HOME is $(FLOW_HOME), which holds no platforms/asap7)
+endif
+
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
@@ -281,3 +289,6 @@ cycle-check:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# ECOs on the released layout
+include eco/idle/idle.mk

@@ -1,0 +1,101 @@
+# idle ECO: STATUS.IDLE and ID revision 2 on the release 1.1 layout
+
+IDLE_DIR := build/idle
+IDLE_SRC := $(IDLE_DIR)/src
+IDLE_RESULTS := $(IDLE_DIR)/results
+IDLE_REPORTS := $(IDLE_DIR)/reports
+IDLE_LOGS := $(IDLE_DIR)/logs
+IDLE_KEYS := $(IDLE_DIR)/keys
+IDLE_PATCHES := eco/idle/rtl.patch $(wildcard eco/idle/tb.patch) $(wildcard eco/idle/design.patch) $(wildcard eco/idle/model.patch)
+IDLE_STAGE = $(STAGE) $(1) --keys $(IDLE_KEYS) --log $(IDLE_LOGS)/$(1).log
+IDLE_CONFIG := signoff/rdoq_idle.toml
+IDLE_SIGNOFF_OUT ?= build/signoff/idle
+
+# the base: final DEF of release 1.1 (commit 9d91dd2)
+IDLE_BASE_DEF := $(RESULTS_DIR)/6_final.def
+IDLE_BASE_SHA256 := c4d0f37d53c709998a5640d76cf3b2bfcb0838372502c1d84d4e61ab37ed42f7
+idle_base_check = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$(IDLE_BASE_SHA256)" || \
+    { echo "idle: $(1) is not the release 1.1 database (sha256 $$(sha256sum < $(1) | cut -c1-12), expected $(shell echo $(IDLE_BASE_SHA256) | cut -c1-12))"; exit 1; }
+
+# Only metal changes: the router keeps to the lower signal layers.
+IDLE_LAYERS := M2-M4
+IDLE_PATH_NETS := block_idle status_bit3 _033435_ _017033_
+
+.PHONY: idle idle-base idle-base-selftest idle-src idle-synth idle-route idle-splice idle-final idle-gds
+.PHONY: idle-signoff idle-checks idle-function
+
+idle: idle-gds
+
+# Stop unless make rebuilt the release 1.1 database exactly
+idle-base: gds
+	@$(call idle_base_check,$(IDLE_BASE_DEF))
+	@echo "idle: the start database is the release 1.1 final DEF"
+
+idle-base-selftest: idle-base
+	@mkdir -p $(IDLE_DIR)/selftest
+	@sed '0,/^DESIGN rdoq ;/s//DESIGN rdoq ;\n# changed/' $(IDLE_BASE_DEF) > $(IDLE_DIR)/selftest/changed.def
+	@if ($(call idle_base_check,$(IDLE_DIR)/selftest/changed.def)); then \
+	    echo "idle-base-selftest: a changed DEF was taken as the base"; exit 1; fi
+	@echo "idle-base-selftest: the changed DEF was refused"
+
+# patched sources
+idle-src:
+	@python3 scripts/eco_source.py --out $(IDLE_SRC) $(IDLE_PATCHES)
+
+# reference netlist of the patched RTL
+idle-synth: idle-src
+	@$(call IDLE_STAGE,idle-synth) \
+	    --in $(SYNTH_SCRIPT) $(IDLE_SRC)/design.json $(wildcard $(IDLE_SRC)/rtl/*.sv) $(CONSTRAINTS) $(SLOW_VIEWS) \
+	    --env DESIGN_NAME THREADS DONT_USE_CELLS TIE_CELLS $(SLOW_VIEW_VARS) $(CONSTRAINT_VARS) \
+	    --out $(IDLE_DIR)/synth/rdoq.v \
+	    -- sh -c 'SYNTH_DIR=$(IDLE_DIR)/synth RTL_FILES="$$(python3 -c "import json; print(\" \".join(json.load(open(\"$(IDLE_SRC)/design.json\"))[\"files\"]))")" \
+	        $(SYNTH) $(SYNTH_SCRIPT)'
+
+# route the change on the frozen base, holding every other wire
+idle-route: idle-base
+	@$(call IDLE_STAGE,idle-route) \
+	    --in flow/metal_eco.tcl flow/lib.tcl eco/idle/edits.tcl $(LEF_FILES) $(IDLE_BASE_DEF) \
+	    --env TECH_LEF SC_LEF MACRO_LEF LAYOUT_THREADS \
+	    --out $(IDLE_RESULTS)/eco_routed.def $(IDLE_RESULTS)/eco_nets.txt $(IDLE_RESULTS)/eco_spares.txt \
+	    -- env RESULTS_DIR=$(IDLE_RESULTS) REPORTS_DIR=$(IDLE_REPORTS) ECO_START_DEF=$(IDLE_BASE_DEF) \
+	        ECO_EDITS=eco/idle/edits.tcl ECO_LAYERS=$(IDLE_LAYERS) $(PNR) flow/metal_eco.tcl
+
+# put the rerouted nets into the base DEF
+idle-splice: idle-route
+	@$(call IDLE_STAGE,idle-splice) \
+	    --in scripts/def_splice.py $(IDLE_BASE_DEF) $(IDLE_RESULTS)/eco_routed.def $(IDLE_RESULTS)/eco_nets.txt \
+	    --out $(IDLE_RESULTS)/7_idle_spliced.def \
+	    -- python3 scripts/def_splice.py --base $(IDLE_BASE_DEF) --routed $(IDLE_RESULTS)/eco_routed.def \
+	        --nets $(IDLE_RESULTS)/eco_nets.txt --out $(IDLE_RESULTS)/7_idle_spliced.def
+
+# final database, checks, extraction and reports
+idle-final: idle-splice
+	@$(call IDLE_STAGE,idle-final) \
+	    --in flow/metal_eco_finish.tcl flow/lib.tcl $(CONSTRAINTS) $(CORNER_VIEWS) $(EXTRACTION_RULES) $(WIRE_VALUES) \
+	        $(call hooks,eco_checks) $(IDLE_RESULTS)/7_idle_spliced.def $(IDLE_RESULTS)/eco_nets.txt $(IDLE_RESULTS)/eco_spares.txt \
+	    --env $(CORNER_VIEW_VARS) $(CONSTRAINT_VARS) PLATFORM_DIR FLOW_HOOKS LAYOUT_THREADS \
+	    --out $(foreach suffix,odb def v sdc spef,$(IDLE_RESULTS)/7_idle.$(suffix)) $(IDLE_REPORTS)/7_idle_eco.rpt \
+	    -- env RESULTS_DIR=$(IDLE_RESULTS) REPORTS_DIR=$(IDLE_REPORTS) ECO_STAGE=7_idle \
+	        ECO_SPLICED_DEF=$(IDLE_RESULTS)/7_idle_spliced.def ECO_NETS=$(IDLE_RESULTS)/eco_nets.txt \
+	        ECO_SPARES=$(IDLE_RESULTS)/eco_spares.txt ECO_PATH_NETS="$(IDLE_PATH_NETS)" $(PNR) flow/metal_eco_finish.tcl
+
+idle-gds: idle-final
+	@$(call IDLE_STAGE,idle-gds) \
+	    --in flow/merge_gds.py $(IDLE_RESULTS)/7_idle.def $(KLAYOUT_TECH) $(LEF_FILES) $(GDS_FILES) \
+	    --out $(IDLE_RESULTS)/7_idle.gds \
+	    -- klayout -zz -rd def_file=$(IDLE_RESULTS)/7_idle.def -rd out_file=$(IDLE_RESULTS)/7_idle.gds \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
+	    -rd black_boxes="$(MACRO_NAMES)" -r flow/merge_gds.py
+
+# sign-off of the patched design on the ECO layout
+idle-signoff: idle-gds idle-synth
+	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+idle-function: idle-src
+	signoff run $(IDLE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/idle-function -j $(THREADS)
+
+# the project's checks on the ECO layout
+IDLE_CHECK_VARS := CHECK_RESULTS=$(IDLE_RESULTS) CHECK_STAGE=7_idle SIGNOFF_OUT=$(IDLE_SIGNOFF_OUT) \
+    CHECKS_DIR=build/checks-idle SPARE_REFERENCE=$(RESULTS_DIR)/3_spares.def SPARES_USED=$(IDLE_RESULTS)/eco_spares.txt
+idle-checks:
+	@$(MAKE) --no-print-directory checks $(IDLE_CHECK_VARS)
