@@ -3,12 +3,14 @@
 source flow/lib.tcl
 namespace eval eco {
     variable touched {}
+    variable lost {}
     variable used {}
 }
 
 # Move one instance pin to a net, creating the net if needed
 proc eco::connect {inst_name pin_name net_name} {
     variable touched
+    variable lost
     set block [ord::get_db_block]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { flow::fail "eco: no instance $inst_name" }
@@ -18,6 +20,7 @@ proc eco::connect {inst_name pin_name net_name} {
     if {$old ne "NULL"} {
         if {[$old getName] eq $net_name} { flow::fail "eco: $inst_name/$pin_name is already on $net_name" }
         dict set touched [$old getName] 1
+        dict set lost [$old getName] 1
         $iterm disconnect
     }
     set net [$block findNet $net_name]
@@ -76,19 +79,23 @@ set block [ord::get_db_block]
 # edit the netlist
 source [flow::env ECO_EDITS]
 set touched [dict keys $eco::touched]
-puts "eco: [llength $eco::used] spares used, [llength $touched] nets touched"
+puts "eco: [llength $eco::used] spares used, [llength $touched] nets touched, [dict size $eco::lost] of them lost a pin"
 
 # hold every other net
+# A net that lost a pin is routed anew, so that no wire is left to the old
+# pin. A net that only gained pins keeps its wires, and the router adds the
+# branches.
 set shape [odb::dbShape]
 set itr [odb::dbWireShapeItr]
 set held 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[dict exists $eco::touched [$net getName]]} {
+    if {[dict exists $eco::lost [$net getName]]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         continue
     }
+    if {[dict exists $eco::touched [$net getName]]} continue
     eco::hold $net $shape $itr
     incr held
 }
@@ -96,6 +103,8 @@ puts "eco: $held nets held as special wires"
 
 # route the touched nets
 set_thread_count [flow::env LAYOUT_THREADS]
+# Both routers keep to the ECO's layers. A kept net with wire above them is
+# routed anew, and its old wire there is removed.
 lassign [split [flow::env ECO_LAYERS] -] bottom top
 set_routing_layers -signal [flow::env ECO_LAYERS]
 global_route -allow_congestion -verbose

@@ -364,7 +364,18 @@ def main():
     parser.add_argument("--stage", choices=("placed", "final"), default="final")
     parser.add_argument("--damage", choices=DAMAGES)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="an ECO's list of the spares it uses, one name and reason a line")
     args = parser.parse_args()
+    used = {}
+    if args.used:
+        try:
+            with open(args.used) as listing:
+                for line in listing:
+                    if line.strip():
+                        name, _, reason = line.rstrip("\n").partition("\t")
+                        used[name] = reason or "no reason given"
+        except OSError as error:
+            fail(f"cannot read {args.used}: {error.strerror}")
     started = time.time()
 
     # read the settings and views
@@ -490,6 +501,12 @@ def main():
     progress(f"{len(groups)} spare groups, {sum(map(len, groups.values()))} spare cells")
     report.append(f"layout {args.layout}, stage {args.stage}")
     report.append(f"{len(groups)} groups, {sum(map(len, groups.values()))} spare cells")
+    members = {name for group in groups.values() for name, *_ in group}
+    for name in sorted(used):
+        if name not in members:
+            fail(f"{name} is listed as used and is no spare")
+    if args.used:
+        report.append(f"{len(used)} spares used by the ECO ({args.used}), the others checked as placed")
 
     # check the count of each kind
     expected = {kind: (master, count) for kind, master, count in mix}
@@ -599,6 +616,21 @@ def main():
                 fail(f"{name} has master {component[0]}, which no LEF holds")
                 continue
             flop = master.clock_input() is not None
+
+            # A used spare must be off its tie net and drive a load
+            if name in used:
+                for pin in master.inputs():
+                    net = pin_net.get((name, pin))
+                    if net is None or net == low:
+                        fail(f"{name} is listed as used, but its {pin} is on {plain(net) if net else 'no net'}")
+                for pin in master.outputs():
+                    net = pin_net.get((name, pin))
+                    loads = [item for item in layout.nets.get(net, []) if is_load(item)] if net else []
+                    if not loads:
+                        fail(f"{name} is listed as used, but its {pin} drives nothing")
+                    else:
+                        report.append(f"used {name} {pin} drives {plain(net)} ({len(loads)} loads), {used[name]}")
+                continue
             for pin in master.inputs():
                 net = pin_net.get((name, pin))
                 if flop and pin in ("CLK", "SE", "SI"):
@@ -660,7 +692,7 @@ def main():
     places = {kind: [] for kind in kinds}
     for members in groups.values():
         for name, kind, index, (master_name, status, x, y, orient) in members:
-            if kind in places:
+            if kind in places and name not in used:
                 master = masters[master_name]
                 places[kind].append((x + master.width * dbu / 2, y + master.height * dbu / 2))
     registers, others = unit_registers(layout, masters)

@@ -76,7 +76,7 @@ check_spares = python3 scripts/check_spares.py --lef $(SC_LEF) $(MACRO_LEF) --ce
 check-spares:
 	@mkdir -p $(CHECK_LOGS)
 	$(check_spares) --def $(CHECK_DEF) --reference $(SPARE_REFERENCE) --stage final \
-	    --report $(CHECKS_DIR)/spares.rpt 2>&1 | tee $(CHECK_LOGS)/spares.log
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) --report $(CHECKS_DIR)/spares.rpt 2>&1 | tee $(CHECK_LOGS)/spares.log
 
 # spare cells before the chains are stitched
 check-spares-placed: spares

@@ -11,6 +11,9 @@ gds = "build/idle/results/7_idle.gds"
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+# The ECO routes on M1 to M4 and removes three old segments on M5, so the
+# layers from V5 up, the power mesh on M8 and M9 among them, stay as they are.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # modes
 [[mode]]
@@ -104,3 +107,25 @@ reason = "the response word is loaded when a request starts, no later than the a
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address and every register is a 32-bit word, so bits 1:0 are ignored, as the interface document states for the APB ports"
+
+# metal-only change: no base cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the nets of the ECO report (build/idle/reports/7_idle_eco.rpt)
+[[goal]]
+figure = "nets_rerouted"
+max = 26
