@@ -41,7 +41,7 @@ check-scan: cell-models
 check-reset: cell-models
 	@mkdir -p $(CHECK_LOGS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" CELL_MODELS=$(CELL_MODELS) \
-	    scripts/reset_known.sh $(CHECKS_DIR)/reset 2>&1 | tee $(CHECK_LOGS)/reset.log
+	    scripts/reset_known.sh $(CHECKS_DIR)/reset $(RESET_PATCH) 2>&1 | tee $(CHECK_LOGS)/reset.log
 
 # SLVT share of the standard cells
 check-slvt:
@@ -106,7 +106,8 @@ checks:
 	test -z "$$failed"
 
 # full sign-off from the sources
-# Stages whose inputs are unchanged keep their results. Run clean-flow first
+# The base is signed off first, then the idle ECO on it, each with its own
+# configuration and checks. Stages whose inputs are unchanged keep their results. Run clean-flow first
 # to build every layout result again. The hand-off views are built after the
 # sign-off run from the same final database, each model with that run's
 # extraction of its own corner, and then read back.
@@ -126,6 +127,12 @@ signoff:
 	echo "signoff: reading the views back"; \
 	$(MAKE) --no-print-directory handoff-check $(SIGNOFF_VIEWS) || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory handoff-selftest $(SIGNOFF_VIEWS) || failed="$$failed handoff-selftest"; \
+	echo "signoff: building the idle ECO on the release 1.1 database"; \
+	$(MAKE) --no-print-directory idle idle-synth idle-base-selftest || failed="$$failed idle-layout"; \
+	echo "signoff: running the sign-off command on the idle ECO"; \
+	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed idle-signoff"; \
+	echo "signoff: running the project's checks on the idle ECO"; \
+	$(MAKE) --no-print-directory idle-checks || failed="$$failed idle-checks"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 

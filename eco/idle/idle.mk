@@ -96,6 +96,9 @@ idle-function: idle-src
 
 # the project's checks on the ECO layout
 IDLE_CHECK_VARS := CHECK_RESULTS=$(IDLE_RESULTS) CHECK_STAGE=7_idle SIGNOFF_OUT=$(IDLE_SIGNOFF_OUT) \
-    CHECKS_DIR=build/checks-idle SPARE_REFERENCE=$(RESULTS_DIR)/3_spares.def SPARES_USED=$(IDLE_RESULTS)/eco_spares.txt
+    CHECKS_DIR=build/checks-idle SPARE_REFERENCE=$(RESULTS_DIR)/3_spares.def SPARES_USED=$(IDLE_RESULTS)/eco_spares.txt \
+    RESET_PATCH=eco/idle/rtl.patch
+# Before the sign-off run, give IDLE_SIGNOFF_OUT= and CHECK_SPEF=$(IDLE_RESULTS)/7_idle.spef
+# to time the loop on the flow's extraction.
 idle-checks:
 	@$(MAKE) --no-print-directory checks $(IDLE_CHECK_VARS)

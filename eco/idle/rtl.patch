@@ -31,7 +31,7 @@ diff -ru a/rtl/rdoq.sv b/rtl/rdoq.sv
    );
  
    // Lanes, each behind its own clock gate
-@@ -314,7 +321,12 @@
+@@ -314,7 +321,16 @@
      .result_ready(result_ready),
      .res_valid(res_valid),
      .res_ready(res_ready),
@@ -43,6 +43,10 @@ diff -ru a/rtl/rdoq.sv b/rtl/rdoq.sv
 +  // The lanes' busy bits cover a block from its first beat in the lane to its last result beat
 +  // taken by the merger, and the merger's buffer the beats after that.
 +  assign block_idle = distributor_idle && merger_idle && !(|busy);
++
++  // A beat on its way to a lane belongs to a block, so the block is not idle
++  idle_covers_beats : assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    block_idle |-> !(|beat_valid));
 +
  endmodule
 diff -ru a/rtl/rdoq_apb_slave.sv b/rtl/rdoq_apb_slave.sv
@@ -91,12 +95,16 @@ diff -ru a/rtl/rdoq_distributor.sv b/rtl/rdoq_distributor.sv
  );
  
    // descriptor bits within a beat
-@@ -320,6 +323,9 @@
+@@ -320,6 +323,13 @@
      end
    end
  
 +  // A block is held from its first beat until its last beat, or pad, has gone to a lane
 +  assign idle = !head_valid && !spare_valid && expect_first;
++
++  // The spare entry fills only behind a full head
++  spare_behind_head : assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    spare_valid |-> head_valid);
 +
    assign window_pending = frame_state == FRAME_PENDING;
    assign window_open = frame_state == FRAME_WINDOW;
