@@ -572,6 +572,58 @@ Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the
 supply pins are on M9. Static IR drop stays within 3% a rail, with 2.0 mW
 for each 256x256 SRAM and 0.6 mW for the 256x64.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change of function after release is made as an ECO on the released
+database, in the metal layers alone. The RTL, testbench, model and flow
+scripts of the release stay as they are, so that ``make`` still rebuilds
+the released database byte for byte, and the ECO's make target stops
+unless the rebuilt start database has the released SHA-256. The change
+itself is kept in one folder under ``eco/``:
+
+- patches to the RTL, the testbench, the model and ``design.json``, which
+  make applies to a copy under ``build/``. The patched RTL is synthesized
+  as the ECO's reference netlist, against which sign-off proves the ECO
+  layout.
+- a script of netlist edits that maps the logic difference onto spare
+  cells by hand, with the reason for each spare chosen, and rewires pins of
+  base cells. No base cell is added, removed, moved or resized.
+- a make include and its own sign-off configuration with the same locked
+  limits, a ``[frozen]`` table on the released database and goals that
+  bar any base cell change and bound the rerouted nets.
+
+The router takes only the nets that an edit touches. Every other net is
+held as special wiring in a scratch database, the touched nets are routed
+on M2 to M4, and their wiring is spliced into the released DEF, so that
+no other wire moves. A net that lost a pin is routed anew, and a net that
+only gained pins keeps its wires. Setup and hold of the new paths are met
+by the choice of spares, spare buffers and routing alone.
+
+The first such change is revision 2 (``ID`` 0x5244_0002), which adds
+``STATUS.IDLE`` (interface document, section Idle status). ``IDLE`` is the
+AND of three terms, each of which already has a register or a gate in the
+base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - covers
+   * - distributor: ``head_valid`` and ``spare_valid`` low, ``expect_first`` high
+     - a partial block, a held frame or misplaced-start beat, the update window, a block being padded
+   * - no lane busy
+     - a block from its first beat in the lane to its last result beat taken by the merger
+   * - merger: output buffer empty (``res_valid`` low)
+     - result beats after they leave the lane, under back-pressure too
+
+A block's beat in the distributor's output register is covered by
+``expect_first``, which falls with the first beat and rises only after the
+last, and the lane's queue holds the block from the cycle after its first
+beat, so no cycle of a block falls between the terms. The order FIFO and
+the merger's current block need no term, because each of their blocks is
+still held by its lane or in the output buffer.
+
 Timing
 ------
 
