@@ -392,7 +392,7 @@ that cycle's value.
      - 0
    * - a first beat with the frame bit held while earlier blocks finish (``STATUS.PENDING``)
      - 0
-   * - the update window open (``STATUS.WINDOW``); the held frame beat is a block
+   * - the update window open (``STATUS.WINDOW``); the held frame beat has been taken, so it is a block
      - 0
    * - a block completed with words of zero after a misplaced start, until its last result beat is taken
      - 0
@@ -411,6 +411,10 @@ that cycle's value.
 
 ``IDLE`` cannot be read while the core is in reset: such an access ends
 with ``apb_pslverr`` (see Resets).
+
+A lane's ``BUSY`` bit falls when the lane passes its last result beat to
+the merger, which can be before that beat is taken at the port. Use
+``IDLE``, not ``BUSY``, to tell that the block is empty.
 
 To reset the core without losing a block, you must stop the producer first:
 

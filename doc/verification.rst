@@ -260,6 +260,107 @@ Not covered
   three random initial states of the design and the bench, with the
   RTL's assertions off, and gave the same results.
 
+Revision 2: idle status
+-----------------------
+
+The bench of revision 2 is a patch (``eco/idle/tb.patch``) that make
+applies to a copy of the bench together with the RTL patch of the same
+change. It expects ``ID`` 0x5244_0002 and checks ``STATUS.IDLE`` (bit 3),
+which is no longer a reserved bit. The bench counts the blocks in flight at
+the ports, with the definition of the interface document, section Idle
+status. The count is not used from a core reset until four cycles after it
+and until the expected stream has restarted, nor while a frame-start first
+beat is offered and not taken. Every run also reads ``IDLE`` on purpose in
+the states below. The source and the sink hold their inputs steady during
+such a read, because the core side samples ``IDLE`` at a cycle that you
+cannot place from the ports. A run in which one of its reads could not be
+made fails with ``IDLE never read`` and the state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - rule
+   * - IDLE and the other fields
+     - A ``STATUS`` read with ``IDLE`` 1 has ``WINDOW``, ``PENDING`` and every ``BUSY`` bit at 0.
+   * - IDLE against the count
+     - Where the count did not change from the cycle before an access to its end, ``IDLE`` is 1 exactly when the count is 0.
+   * - drain before a core reset
+     - With the producer stopped and results taken, ``IDLE`` reads 1 within 200 ``STATUS`` reads, and by then every block whose beats were all taken has given all its result beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - reads of IDLE
+   * - every run
+     - 0 in each update window (the first holds only the frame-start block) and 1 at the end.
+   * - ``sizes``
+     - For each lone block of the first segment: 1 after the last result beat, 0 with the source stopped at half the beats, 0 with the block's last result beat held by ``res_ready`` low. After each 16x16 and 32x32 block, once the blocks before it have left: 0 while it walks alone. Each lane must be seen alone (one ``BUSY`` bit, no result offered during the read).
+   * - ``tables``
+     - 1 in the registers at rest, with ``ID`` 0x5244_0002.
+   * - ``update_beats``
+     - 0 with ``PENDING`` at the first poll of the late update.
+   * - ``core_reset``
+     - 1 after the first core reset in traffic, where the source waits for the read. The first segment ends with the drain and a core reset.
+   * - ``apb_reset``
+     - 0 after the first APB reset in traffic and after the APB reset in the window, and 1 through the sweep.
+   * - ``both_resets``
+     - 1 after the first reset of both in traffic (the source waits), through the sweep and after the staggered resets.
+   * - ``framing``
+     - 0 while a block is padded by 120 beats or more. 1 before and after the first stray beat, which is sent with nothing in flight.
+   * - ``backpressure``
+     - 0 with both lanes full.
+
+Two assertions of the patched RTL cover the cycles that a read cannot
+place: an idle block has no beat on its way from the distributor to a lane
+(``idle_covers_beats``), and the distributor's spare entry is full only
+behind a full head entry (``spare_behind_head``).
+
+All 12 runs pass on the patched RTL, in 17 to 23 s together, and the
+figures are unchanged (908, 979, 788, 984 and 544 permille). On release
+1.1's RTL the patched bench fails, on ``ID`` in ``tables`` and on ``IDLE``
+in ``sizes``. Each new check was seen to fail on a damaged copy of the
+patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - caught by
+   * - ``IDLE`` stuck at 1
+     - all 12 runs
+   * - ``IDLE`` stuck at 0
+     - all 12 runs, first by the count; the drain ends with ``IDLE still 0 after 200 STATUS reads``
+   * - lane 1 left out of ``IDLE``
+     - ``sizes``: a block walking alone in lane 1 reads ``IDLE`` 1 with ``BUSY`` 0x2
+   * - lane 0 left out
+     - 7 runs, ``sizes`` among them
+   * - the merger's output buffer left out
+     - ``sizes``: ``IDLE`` 1 with the last result beat held
+   * - the distributor left out
+     - all 12 runs, in the update window
+   * - ``ID`` back to 0x5244_0001
+     - ``tables`` and ``core_reset``
+   * - the distributor's ``expect_first`` term left out
+     - all 12 runs, by ``idle_covers_beats``
+   * - the distributor's spare-entry term left out
+     - not caught: the term is redundant, since the spare entry fills only behind a full head entry, which ``spare_behind_head`` asserts in every run
+
+Note that ``STATUS.BUSY`` can read 0 while the last result beat of a block
+is still held at the port, because a lane passes its beats to the merger.
+On this RTL the distributor gives a lone block to lane 0, so lane 1 is
+seen alone only with block 8 of ``sizes``, and a design that distributes
+blocks otherwise can fail that read and need another sequence.
+
+Not covered in revision 2: ``IDLE`` in the single cycle after a beat's or a
+result's handshake, whose sample cycle cannot be placed from the ports (the
+assertions above cover the distributor's side), and the race of a beat
+taken after ``IDLE`` was sampled, which the interface document gives as a
+loss.
+
 Decisions where the documents leave room
 ----------------------------------------
 
