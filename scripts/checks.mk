@@ -205,5 +205,14 @@ spares-selftest:
 	expect untied "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ is on .*, not spare_[0-9]+_low"; \
 	expect output_loaded "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ drives [1-9][0-9]* loads"; \
 	expect clock_open "^FAIL spare_[0-9]+_flop_[0-9]+ CLK does not reach clk or pclk"; \
+	log=$(SPARE_SELFTEST)/used_list.log; \
+	echo "spares-selftest: used_list"; \
+	if $(check_spares) --def $(CHECK_DEF) --reference $(SPARE_REFERENCE) --stage final \
+	    --used $(CASES)/spares_used_bad.txt --report $(SPARE_SELFTEST)/used_list.rpt > $$log 2>&1; then \
+	    echo "  not caught (see $$log)"; missed=$$((missed + 1)); \
+	elif ! grep -q "^FAIL spare_05_nand2_0 is listed as used, but its A is on spare_05_low" $$log || \
+	     ! grep -q "^FAIL spare_99_inv_0 is listed as used and is no spare" $$log; then \
+	    echo "  failed without the expected faults (see $$log)"; missed=$$((missed + 1)); \
+	else grep -E "^FAIL spare_(05|99)" $$log | head -3 | sed 's/^/  caught: /'; fi; \
 	if [ $$missed -ne 0 ]; then echo "spares-selftest: $$missed faults not caught"; exit 1; fi; \
 	echo "spares-selftest: every fault was caught"
