@@ -221,3 +221,46 @@ Findings of the release 1.0 review
      - medium
      - The grid is chosen by ``make spare-grid`` on the placed layout: 21.6 x 24.3 um, at least two groups in every unit's register region.
      - ``make check-spares`` distance table on layout-11: at most 29.6 um from any register to a spare of each kind
+
+Findings on the idle ECO (revision 2)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Firmware reads ``IDLE`` 1 while the producer still offers beats. A beat taken after the sample, and before the synchronized ``rst_n`` reaches the core, starts a block that the reset loses.
+     - high
+     - The interface document, section Idle status, gives the sequence (stop the producer, keep taking results, poll ``IDLE``, then reset) and states the race and its span. ``IDLE`` cannot close it, because the sample and the reset cross two clock domains.
+     - ``+test=core_reset``: the drain stops the producer, reads ``IDLE`` 1 and resets with every taken block complete; the integration notes, section Software
+   * - E2
+     - ``IDLE`` read around a reset of either domain. During a core reset the core cannot answer; after an APB reset alone the blocks in flight are kept, so an ``IDLE`` of 1 there would lose them at the next core reset.
+     - medium
+     - ``IDLE`` is a function of core-domain state only, which ``presetn`` does not clear, so it reads 0 after an APB reset with a block in flight and 1 after a core reset. An access during a core reset ends with ``apb_pslverr`` as before.
+     - ``+test=apb_reset`` (0 with a block in flight, 0 in the window, 1 through the sweep), ``+test=core_reset`` and ``+test=both_resets`` (1 after the reset); the reset check on the patched RTL
+   * - E3
+     - A spare flop takes the clock domain of its grid cell, so a register built from one near the APB slave (``spare_60``) would be in ``pclk``, and an ``IDLE`` register there would cross domains without a synchronizer.
+     - medium
+     - The ECO uses no spare flop: ``IDLE`` is combinational from ``clk`` registers into the ``clk`` response register, sampled like the other ``STATUS`` fields.
+     - sign-off's crossings check on the ECO layout; the spare check's list of used spares (gates only)
+   * - E4
+     - New loads on existing nets slow the paths through them. The ECO adds a pin to 14 base nets (distributor, merger, lane busy, address decode) and routes a 173 um net from the south band to the core registers.
+     - medium
+     - No loop net is touched. The long net is driven from the south and sampled by the response register, whose path has 427 ps of slack at SS in the flow's timing.
+     - loop check before and after on sign-off's parasitics; the ECO report's new paths at SS and FF (runs/idle_eco.rst)
+   * - E5
+     - The router moves wires of neighbouring nets and of the clock trunks to make room for new ones, which would change nets outside the ECO and could break timing that sign-off already passed.
+     - high
+     - Every net that the ECO does not touch is held as special wiring while the touched nets are routed, and only their wiring is spliced into the released DEF.
+     - sign-off's frozen check (base layers, pins, pin order, outline and clock tree unchanged, 26 nets rerouted, V5 to M9 unchanged)
+   * - E6
+     - The ID bits change in the ``pclk`` read mux, where the two bits share gates with the crossing's response path; a wrong swap would corrupt ``apb_prdata[1:0]`` of every core register read.
+     - medium
+     - Bit 0 takes the response terms of a zero bit and bit 1 those of a one bit, on existing gates and a freed OR2; no spare is needed.
+     - sign-off's equiv and rtl checks against the patched RTL; ``+test=tables`` (``ID``) and every register compare of the bench
