@@ -253,6 +253,21 @@ Check ``ERROR`` at each frame. ``FRAME`` and ``CODE`` mean that the
 partition sent a malformed block. The block's results still arrive, with
 the recovery that the interface document states.
 
+From revision 2 (``ID`` 0x5244_0002), reset the core only once the block
+is empty, or blocks in flight are lost:
+
+1. Stop the partition from offering beats after its last block.
+2. Keep ``res_ready`` high, so that the results drain.
+3. Read ``STATUS`` until bit 3, ``IDLE``, is 1.
+4. Assert ``rst_n`` for at least 4 cycles of ``pclk`` and 8 of ``clk``.
+
+``IDLE`` is sampled in the core domain, so a beat that the partition offers
+after that sample can still be taken and then lost to the reset. Do not
+use ``BUSY`` for this, because it can fall before a lane's last result beat
+is taken at the port. Read ``ID`` first if the software serves both
+revisions: revision 1 reads 0x5244_0001, and its bit 3 of ``STATUS`` is
+always 0, so the sequence above would never end on it.
+
 Power
 -----
 
@@ -382,8 +397,31 @@ Spare cells gives the mix, the grid and how a metal-only change uses them
 (clear the dont_touch mark of each spare it takes; a spare flop is already
 on a scan chain). ``make check-spares`` holds the final layout to the spare
 stage's result and names each spare that a later change rewired, moved or
-resized; the check has no list of spares in use, so after a change it
-fails on exactly the spares that the change took.
+resized. An ECO gives it the list of spares that it uses (``SPARES_USED``):
+each of those must be off its tie net and drive a load, and the others are
+checked as placed. Without the list the check fails on exactly the spares
+that the change took.
+
+The idle ECO (revision 2) is built on the release 1.1 database by these
+targets, and ``make signoff`` runs them after the base's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make idle-base``
+     - stops unless the rebuilt ``6_final.def`` has release 1.1's SHA-256
+   * - ``make idle-src``
+     - the sources with the patches of ``eco/idle/`` in ``build/idle/src``
+   * - ``make idle-synth``
+     - the patched RTL synthesized, the ECO's reference netlist
+   * - ``make idle``
+     - the ECO database ``build/idle/results/7_idle`` and its GDS, with the report ``build/idle/reports/7_idle_eco.rpt`` of the spares used, the nets rerouted and the new paths
+   * - ``make idle-signoff``
+     - the sign-off run of ``signoff/rdoq_idle.toml``
+   * - ``make idle-checks``
+     - the project's checks on the ECO layout
 
 For a release, time each model with sign-off's extraction of its own
 corner by giving the folder of the sign-off run's parasitics:
