@@ -22,7 +22,7 @@ IDLE_LAYERS := M2-M4
 IDLE_PATH_NETS := block_idle status_bit3 _033435_ _017033_
 
 .PHONY: idle idle-base idle-base-selftest idle-src idle-synth idle-route idle-splice idle-final idle-gds
-.PHONY: idle-signoff idle-checks idle-function
+.PHONY: idle-signoff idle-checks idle-function idle-picture
 
 idle: idle-gds
 
@@ -102,3 +102,17 @@ IDLE_CHECK_VARS := CHECK_RESULTS=$(IDLE_RESULTS) CHECK_STAGE=7_idle SIGNOFF_OUT=
 # to time the loop on the flow's extraction.
 idle-checks:
 	@$(MAKE) --no-print-directory checks $(IDLE_CHECK_VARS)
+
+# picture of the ECO layout, each used spare circled in red
+idle-picture: idle-final
+	@$(call IDLE_STAGE,idle-picture) \
+	    --in flow/picture.tcl scripts/eco_marks.py $(LEF_FILES) $(IDLE_RESULTS)/7_idle.def $(IDLE_RESULTS)/eco_spares.txt \
+	    --env TECH_LEF SC_LEF MACRO_LEF \
+	    --out $(IMAGE_DIR)/rdoq_idle.png \
+	    -- sh -c 'PICTURE_DEF=$(IDLE_RESULTS)/7_idle.def PICTURE_FILE=$(abspath $(IDLE_REPORTS))/rdoq_idle.png \
+	        PICTURE_MARKS=$(abspath $(IDLE_REPORTS))/rdoq_idle_groups.marks QT_QPA_PLATFORM=offscreen \
+	        openroad -exit flow/picture.tcl && \
+	        python3 scripts/eco_marks.py --def $(IDLE_RESULTS)/7_idle.def --used $(IDLE_RESULTS)/eco_spares.txt \
+	            > $(IDLE_REPORTS)/rdoq_idle_used.marks && \
+	        xargs -a $(IDLE_REPORTS)/rdoq_idle_used.marks sh -c "convert $(IDLE_REPORTS)/rdoq_idle.png -fill none \
+	            -stroke red -strokewidth 6 \"\$$@\" -resize 900x -colors 32 -strip $(IMAGE_DIR)/rdoq_idle.png" sh'
