@@ -9,7 +9,10 @@ spare grid, which layout-10 left without groups in the channels between
 the cost SRAMs, and in two clock-tree changes that the new grid called for.
 Its flow figures come from ``make gds`` at commit b673fb9; the record run
 (below) rebuilt it in a fresh clone, and that clone's final DEF is the same
-file byte for byte.
+file byte for byte. The SHA-256 of that final DEF, as the release run's
+sign-off report records it, is
+``c4d0f37d53c709998a5640d76cf3b2bfcb0838372502c1d84d4e61ab37ed42f7``; an
+ECO on release 1.1 starts only from a database with this hash.
 
 Spare grid
 ----------
