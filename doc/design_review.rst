@@ -250,15 +250,15 @@ Findings on the idle ECO (revision 2)
      - The ECO uses no spare flop: ``IDLE`` is combinational from ``clk`` registers into the ``clk`` response register, sampled like the other ``STATUS`` fields.
      - sign-off's crossings check on the ECO layout; the spare check's list of used spares (gates only)
    * - E4
-     - New loads on existing nets slow the paths through them. The ECO adds a pin to 14 base nets (distributor, merger, lane busy, address decode) and routes a 173 um net from the south band to the core registers.
+     - New loads on existing nets slow the paths through them, and a new net that climbs from the south band to the core registers is long. The ECO adds a pin to 14 base nets (distributor, merger, lane busy, address decode), and on its first layout the climb was one 173 um net from a NOR2, with 379 ps of slew at SS against the 320 ps limit.
      - medium
-     - No loop net is touched. The long net is driven from the south and sampled by the response register, whose path has 427 ps of slack at SS in the flow's timing.
+     - No loop net is touched. A spare buffer in the centre gap splits the climb into 74 and 97 um (110 ps of slew at the far end), and the response register's path through it has 458 ps of slack at SS in the flow's timing.
      - loop check before and after on sign-off's parasitics; the ECO report's new paths at SS and FF (runs/idle_eco.rst)
    * - E5
      - The router moves wires of neighbouring nets and of the clock trunks to make room for new ones, which would change nets outside the ECO and could break timing that sign-off already passed.
      - high
      - Every net that the ECO does not touch is held as special wiring while the touched nets are routed, and only their wiring is spliced into the released DEF.
-     - sign-off's frozen check (base layers, pins, pin order, outline and clock tree unchanged, 26 nets rerouted, V5 to M9 unchanged)
+     - sign-off's frozen check (base layers, pins, pin order, outline and clock tree unchanged, 28 nets rerouted, V5 to M9 unchanged)
    * - E6
      - The ID bits change in the ``pclk`` read mux, where the two bits share gates with the crossing's response path; a wrong swap would corrupt ``apb_prdata[1:0]`` of every core register read.
      - medium

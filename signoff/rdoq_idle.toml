@@ -128,4 +128,4 @@ max = 0
 # the nets of the ECO report (build/idle/reports/7_idle_eco.rpt)
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 28

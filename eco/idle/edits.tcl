@@ -14,8 +14,12 @@ eco::use_spare spare_20_nand2_0 {A idle_distributor B _015142_ Y idle_front_held
 eco::use_spare spare_20_nor2_0 {A idle_front_held B idle_lane_busy Y block_idle} \
     "same group, so that one net alone climbs to the core registers"
 
+# Buffer the climb to the core registers: the NOR2 alone gave 379 ps of slew over 173 um at SS
+eco::use_spare spare_43_buf_0 {A block_idle Y block_idle_buffered} \
+    "group in the centre gap 70 um up the climb, leaving the buffer the longer part"
+
 # STATUS bit 3 in the read mux of the core registers
-eco::use_spare spare_60_ao22_0 {A1 _017670_ A2 _017066_ B1 _017668_ B2 block_idle Y status_bit3} \
+eco::use_spare spare_60_ao22_0 {A1 _017670_ A2 _017066_ B1 _017668_ B2 block_idle_buffered Y status_bit3} \
     "nearest group to the response register of bit 3"
 eco::rewire _067713_ A2 _015132_ "the POSITION decode moves into the AO22, so the gate keeps only the read strobe"
 eco::rewire _067713_ A3 status_bit3 "bit 3 of the read value"

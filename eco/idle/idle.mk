@@ -19,7 +19,7 @@ idle_base_check = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$(IDLE_BASE_SHA
 
 # Only metal changes: the router keeps to the lower signal layers.
 IDLE_LAYERS := M2-M4
-IDLE_PATH_NETS := block_idle status_bit3 _033435_ _017033_
+IDLE_PATH_NETS := block_idle block_idle_buffered status_bit3 _033435_ _017033_
 
 .PHONY: idle idle-base idle-base-selftest idle-src idle-synth idle-route idle-splice idle-final idle-gds
 .PHONY: idle-signoff idle-checks idle-function idle-picture
