@@ -155,47 +155,51 @@ gds: finish
 
 # views for the integrator
 # Each timing model is written in a session of its own corner. The slow one
-# also writes the LEF, netlist, parasitics and constraints.
-HANDOFF_DIR := $(FLOW_DIR)/handoff
+# also writes the LEF, netlist, parasitics and constraints. The database,
+# folders and keys are those of scripts/handoff.mk, the base flow's unless an
+# ECO gives its own.
+HANDOFF_DATABASE := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE)
 HANDOFF_INPUTS := flow/handoff.tcl flow/lib.tcl $(CONSTRAINTS) $(LEF_FILES) $(MACRO_LIB) \
-    $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
-HANDOFF_VARS := TECH_LEF SC_LEF MACRO_LEF MACRO_LIB $(CONSTRAINT_VARS) RESULTS_DIR
+    $(HANDOFF_DATABASE).odb $(HANDOFF_DATABASE).spef
+HANDOFF_VARS := TECH_LEF SC_LEF MACRO_LEF MACRO_LIB $(CONSTRAINT_VARS)
+HANDOFF_SESSION = env HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)) \
+    HANDOFF_STAGE=$(HANDOFF_STAGE) RESULTS_DIR=$(HANDOFF_RESULTS) REPORTS_DIR=$(HANDOFF_REPORTS) $(PNR) flow/handoff.tcl
 handoff: handoff-manifest
 
 # The manifest holds each view to the files that it was built from.
 handoff-manifest: handoff-slow handoff-fast handoff-pins handoff-gds
-	@$(call FLOW_STAGE,handoff-manifest,handoff_manifest) \
+	@$(call HANDOFF_VIEW_STAGE,handoff-manifest,handoff_manifest) \
 	    --in scripts/handoff_manifest.py $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(view)) \
-	        $(REPORTS_DIR)/handoff_slow.inputs $(REPORTS_DIR)/handoff_fast.inputs \
+	        $(HANDOFF_REPORTS)/handoff_slow.inputs $(HANDOFF_REPORTS)/handoff_fast.inputs \
 	    --out $(HANDOFF_DIR)/MANIFEST \
 	    -- python3 scripts/handoff_manifest.py write $(HANDOFF_MANIFEST_ARGS)
 
-handoff-slow: finish
-	@$(call FLOW_STAGE,handoff-slow,handoff_slow) \
+handoff-slow: $(HANDOFF_FINAL_TARGET)
+	@$(call HANDOFF_VIEW_STAGE,handoff-slow,handoff_slow) \
 	    --in $(HANDOFF_INPUTS) $(SLOW_LIB_FILES) $(HANDOFF_SPEF_slow) \
 	    --env $(HANDOFF_VARS) SLOW_LIB_FILES \
 	    --out $(foreach view,rdoq_slow.lib rdoq.lef rdoq.v rdoq.spef rdoq.sdc,$(HANDOFF_DIR)/$(view)) \
-	        $(REPORTS_DIR)/handoff_slow.inputs \
-	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF_slow) $(PNR) flow/handoff.tcl
+	        $(HANDOFF_REPORTS)/handoff_slow.inputs \
+	    -- $(call HANDOFF_SESSION,slow)
 
-handoff-fast: finish
-	@$(call FLOW_STAGE,handoff-fast,handoff_fast) \
+handoff-fast: $(HANDOFF_FINAL_TARGET)
+	@$(call HANDOFF_VIEW_STAGE,handoff-fast,handoff_fast) \
 	    --in $(HANDOFF_INPUTS) $(FAST_LIB_FILES) $(HANDOFF_SPEF_fast) \
 	    --env $(HANDOFF_VARS) FAST_LIB_FILES \
-	    --out $(HANDOFF_DIR)/rdoq_fast.lib $(REPORTS_DIR)/handoff_fast.inputs \
-	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF_fast) $(PNR) flow/handoff.tcl
+	    --out $(HANDOFF_DIR)/rdoq_fast.lib $(HANDOFF_REPORTS)/handoff_fast.inputs \
+	    -- $(call HANDOFF_SESSION,fast)
 
-handoff-pins: finish
-	@$(call FLOW_STAGE,handoff-pins,handoff_pins) \
-	    --in flow/pin_order.py $(RESULTS_DIR)/6_final.def \
+handoff-pins: $(HANDOFF_FINAL_TARGET)
+	@$(call HANDOFF_VIEW_STAGE,handoff-pins,handoff_pins) \
+	    --in flow/pin_order.py $(HANDOFF_DATABASE).def \
 	    --out $(HANDOFF_DIR)/rdoq_pins.txt \
-	    -- sh -c 'python3 flow/pin_order.py $(RESULTS_DIR)/6_final.def > $(HANDOFF_DIR)/rdoq_pins.txt'
+	    -- sh -c 'python3 flow/pin_order.py $(HANDOFF_DATABASE).def > $(HANDOFF_DIR)/rdoq_pins.txt'
 
-handoff-gds: gds
-	@$(call FLOW_STAGE,handoff-gds,handoff_gds) \
-	    --in $(RESULTS_DIR)/6_final.gds \
+handoff-gds: $(HANDOFF_GDS_TARGET)
+	@$(call HANDOFF_VIEW_STAGE,handoff-gds,handoff_gds) \
+	    --in $(HANDOFF_DATABASE).gds \
 	    --out $(HANDOFF_DIR)/rdoq.gds \
-	    -- cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/rdoq.gds
+	    -- cp $(HANDOFF_DATABASE).gds $(HANDOFF_DIR)/rdoq.gds
 
 # pictures of the layout
 # Cells show only when drawn large, so the picture is drawn 3000 pixels wide

@@ -3,6 +3,7 @@
 source flow/lib.tcl
 set corner [flow::env HANDOFF_CORNER]
 set out [flow::env HANDOFF_DIR]
+set stage [flow::env HANDOFF_STAGE 6_final]
 file mkdir $out
 
 # read one corner alone
@@ -19,7 +20,7 @@ if {$corner eq "fast"} {
 foreach lib [concat $libraries [flow::env MACRO_LIB]] {
     read_liberty $lib
 }
-read_db [flow::result 6_final.odb]
+read_db [flow::result $stage.odb]
 
 # read the constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the
@@ -44,7 +45,7 @@ flow::read_built_constraints
 # read the parasitics of this corner
 # HANDOFF_SPEF names sign-off's extraction of the corner. Without it the
 # flow's own extraction serves both corners.
-set spef [flow::env HANDOFF_SPEF [flow::result 6_final.spef]]
+set spef [flow::env HANDOFF_SPEF [flow::result $stage.spef]]
 read_spef $spef
 puts "handoff: $corner parasitics from $spef"
 
@@ -129,7 +130,7 @@ file copy -force $session_sdc [file join $out rdoq_model.sdc]
 # note what this session read
 # The manifest of the views holds each view to these files.
 set inputs [open [flow::report handoff_$corner.inputs] w]
-foreach {role path} [list database [flow::result 6_final.odb] parasitics $spef constraints $project_sdc] {
+foreach {role path} [list database [flow::result $stage.odb] parasitics $spef constraints $project_sdc] {
     puts $inputs [list $role [file normalize $path] [file size $path] [file mtime $path]]
 }
 puts $inputs [list mode [flow::env SIGNOFF_MODE flow]]

@@ -3,16 +3,32 @@
 # The Makefile may include this file ahead of its own settings, so the
 # folders get the Makefile's values here as well.
 FLOW_DIR ?= build/flow
-HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 RESULTS_DIR ?= $(FLOW_DIR)/results
 REPORTS_DIR ?= $(FLOW_DIR)/reports
-HANDOFF_CHECK_DIR := build/checks/handoff
+
+# database and folders of the views
+# The base flow's final database by default. An ECO gives its own results
+# folder and stage, hand-off, report, key and log folders, sign-off
+# configuration, and the targets that build its database and GDS, so that
+# its views never start a base stage in its folders (eco/idle/idle.mk).
+HANDOFF_RESULTS ?= $(RESULTS_DIR)
+HANDOFF_STAGE ?= 6_final
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+HANDOFF_REPORTS ?= $(REPORTS_DIR)
+HANDOFF_KEYS ?= $(FLOW_DIR)/keys
+HANDOFF_STAGE_LOGS ?= $(FLOW_DIR)/logs
+HANDOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+HANDOFF_FINAL_TARGET ?= finish
+HANDOFF_GDS_TARGET ?= gds
+HANDOFF_CHECK_DIR ?= build/checks/handoff
 HANDOFF_LOGS := $(HANDOFF_CHECK_DIR)/logs
+HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).def
+HANDOFF_VIEW_STAGE = $(STAGE) $(1) --keys $(HANDOFF_KEYS) --log $(HANDOFF_STAGE_LOGS)/$(2).log
 
 # parasitics of the timing models
 # Give HANDOFF_PARASITICS the folder of sign-off's extraction (SS.spef and
 # FF.spef) to time each model with its own corner's file. Left empty, both
-# models take the flow's 6_final.spef.
+# models take the final stage's own extraction (6_final.spef in the base).
 HANDOFF_PARASITICS ?=
 
 # report of the sign-off run that the views must match, when given
@@ -22,22 +38,22 @@ HANDOFF_SPEF_fast = $(if $(HANDOFF_PARASITICS),$(HANDOFF_PARASITICS)/FF.spef)
 
 HANDOFF_SUPPLY_LAYER := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN_NAME).limits.toml", "rb"))["routing"]["top_supply_layer"])' 2>/dev/null)
 HANDOFF_VIEWS := rdoq_slow.lib rdoq_fast.lib rdoq_model.sdc rdoq.lef rdoq.v rdoq.spef rdoq.sdc rdoq.gds rdoq_pins.txt
-HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF_DIR) --results $(RESULTS_DIR) --reports $(REPORTS_DIR) \
-    --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"
+HANDOFF_MANIFEST_ARGS = --handoff $(HANDOFF_DIR) --results $(HANDOFF_RESULTS) --stage $(HANDOFF_STAGE) \
+    --reports $(HANDOFF_REPORTS) --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"
 
 # read-back commands, each on the view given
-handoff_lef = env HANDOFF_LEF=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) \
+handoff_lef = env HANDOFF_LEF=$(1) HANDOFF_DEF=$(HANDOFF_LAYOUT) HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) \
     $(PNR) scripts/handoff_lef.tcl
-handoff_liberty = python3 scripts/handoff_liberty.py --slow $(1) --fast $(2) --def $(RESULTS_DIR)/6_final.def \
-    --config signoff/$(DESIGN_NAME).toml --cell $(DESIGN_NAME) --reader "$(PNR) -no_splash" --work $(3)
-handoff_netlist = env HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(RESULTS_DIR)/6_final.def $(PNR) scripts/handoff_netlist.tcl
-handoff_pins = python3 scripts/handoff_pins.py --pins $(1) --interface doc/interface.rst --def $(RESULTS_DIR)/6_final.def
+handoff_liberty = python3 scripts/handoff_liberty.py --slow $(1) --fast $(2) --def $(HANDOFF_LAYOUT) \
+    --config $(HANDOFF_CONFIG) --cell $(DESIGN_NAME) --reader "$(PNR) -no_splash" --work $(3)
+handoff_netlist = env HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(HANDOFF_LAYOUT) $(PNR) scripts/handoff_netlist.tcl
+handoff_pins = python3 scripts/handoff_pins.py --pins $(1) --interface doc/interface.rst --def $(HANDOFF_LAYOUT)
 handoff_manifest = python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) \
     $(if $(HANDOFF_SIGNOFF_REPORT),--signoff-report $(HANDOFF_SIGNOFF_REPORT)) $(1)
 
 HANDOFF_CHECKS := lef liberty netlist pins manifest
 
-.PHONY: handoff-manifest handoff-check handoff-selftest handoff-budgets $(addprefix check-handoff-,$(HANDOFF_CHECKS))
+.PHONY: handoff-manifest handoff-check handoff-selftest handoff-compare handoff-budgets $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 
 # each read-back alone
 check-handoff-lef:
@@ -84,14 +100,20 @@ handoff-check:
 # damaged views
 # Each damaged view must fail its read-back with the fault that it carries.
 # A read-back that stops before judging gives no such line, and counts as
-# not caught.
+# not caught. A case that cannot run, such as the sign-off report's before
+# any sign-off run, fails the self-test as well.
 HANDOFF_SELFTEST := $(HANDOFF_CHECK_DIR)/selftest
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_SELFTEST_REPORT = $(or $(HANDOFF_SIGNOFF_REPORT),$(SIGNOFF_OUT)/report.json)
 
+# database that stands in for one rebuilt after the views were written
+HANDOFF_OLDER_DATABASE ?= $(HANDOFF_RESULTS)/5_route.odb
+HANDOFF_CHECK_SOURCES = --reports $(HANDOFF_REPORTS) --stage $(HANDOFF_STAGE) \
+    --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"
+
 handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST); \
-	missed=0; \
+	missed=0; unrun=0; \
 	expect() { \
 	    name=$$1; pattern=$$2; shift 2; \
 	    log=$(HANDOFF_SELFTEST)/$$name.log; \
@@ -112,20 +134,48 @@ handoff-selftest:
 	python3 $(HANDOFF_CASES)/pins_swapped.py $(HANDOFF_DIR)/rdoq_pins.txt $(HANDOFF_SELFTEST)/pins_swapped.txt; \
 	expect pins_swapped "^FAIL south pin [0-9]+ is res_data\[11\], the interface document has res_data\[10\]" \
 	    $(call handoff_pins,$(HANDOFF_SELFTEST)/pins_swapped.txt); \
-	$(HANDOFF_CASES)/stale_database.sh $(RESULTS_DIR) $(HANDOFF_SELFTEST)/stale_results; \
+	$(HANDOFF_CASES)/stale_database.sh $(HANDOFF_RESULTS) $(HANDOFF_SELFTEST)/stale_results $(HANDOFF_STAGE) $(HANDOFF_OLDER_DATABASE); \
 	expect stale_database "^FAIL rdoq_slow\.lib is stale: built from database sha256" \
 	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_DIR) --results $(HANDOFF_SELFTEST)/stale_results \
-	    --reports $(REPORTS_DIR) --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"; \
-	python3 $(HANDOFF_CASES)/other_signoff_run.py $(HANDOFF_SELFTEST_REPORT) $(HANDOFF_SELFTEST)/other_signoff_run.json; \
-	expect other_signoff_run "^FAIL rdoq\.gds was built from gds sha256 [0-9a-f]+, and the sign-off run read 000000000000" \
-	    python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) --signoff-report $(HANDOFF_SELFTEST)/other_signoff_run.json; \
+	    $(HANDOFF_CHECK_SOURCES); \
+	if [ -f "$(HANDOFF_SELFTEST_REPORT)" ]; then \
+	    python3 $(HANDOFF_CASES)/other_signoff_run.py $(HANDOFF_SELFTEST_REPORT) $(HANDOFF_SELFTEST)/other_signoff_run.json $(HANDOFF_STAGE); \
+	    expect other_signoff_run "^FAIL rdoq\.gds was built from gds sha256 [0-9a-f]+, and the sign-off run read 000000000000" \
+	        python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_ARGS) --signoff-report $(HANDOFF_SELFTEST)/other_signoff_run.json; \
+	else \
+	    echo "handoff-selftest: other_signoff_run"; \
+	    echo "  not run: there is no sign-off report $(HANDOFF_SELFTEST_REPORT) to damage"; unrun=$$((unrun + 1)); \
+	fi; \
 	$(HANDOFF_CASES)/view_missing.sh $(HANDOFF_DIR) $(HANDOFF_SELFTEST)/view_missing; \
 	expect view_missing "^FAIL rdoq\.v is missing or empty" \
-	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_SELFTEST)/view_missing --results $(RESULTS_DIR) \
-	    --reports $(REPORTS_DIR) --spef-slow "$(HANDOFF_SPEF_slow)" --spef-fast "$(HANDOFF_SPEF_fast)"; \
+	    python3 scripts/handoff_manifest.py check --handoff $(HANDOFF_SELFTEST)/view_missing --results $(HANDOFF_RESULTS) \
+	    $(HANDOFF_CHECK_SOURCES); \
+	if [ -n "$(HANDOFF_REFERENCE)" ]; then \
+	    expect compare_pin_moved "^FAIL lef_pin_moved\.lef line [0-9]+ differs from the reference" \
+	        $(call handoff_compare,$(HANDOFF_SELFTEST)/lef_pin_moved.lef,$(HANDOFF_DIR)/rdoq_pins.txt); \
+	    expect compare_pins_swapped "^FAIL pins_swapped\.txt line [0-9]+ differs from the reference" \
+	        $(call handoff_compare,$(HANDOFF_DIR)/rdoq.lef,$(HANDOFF_SELFTEST)/pins_swapped.txt); \
+	fi; \
 	rm -f $(HANDOFF_SELFTEST)/*.lef $(HANDOFF_SELFTEST)/*.lib $(HANDOFF_SELFTEST)/*.v; \
-	if [ $$missed -ne 0 ]; then echo "handoff-selftest: $$missed damaged views not caught"; exit 1; fi; \
+	if [ $$missed -ne 0 ]; then echo "handoff-selftest: $$missed damaged views not caught"; fi; \
+	if [ $$unrun -ne 0 ]; then echo "handoff-selftest: $$unrun of the cases could not run"; fi; \
+	test $$missed -eq 0 -a $$unrun -eq 0 || exit 1; \
 	echo "handoff-selftest: every damaged view was caught"
+
+# LEF and pin order against an earlier release
+# A metal-only ECO must leave the abstract and the pin order exactly as the
+# release that it changes. HANDOFF_REFERENCE names that release's hand-off
+# folder, and HANDOFF_REFERENCE_LAYOUT the SHA-256 of the final DEF that its
+# manifest must record.
+HANDOFF_REFERENCE ?=
+HANDOFF_REFERENCE_LAYOUT ?=
+handoff_compare = python3 scripts/handoff_compare.py --lef $(1) --pins $(2) --reference $(HANDOFF_REFERENCE) \
+    $(if $(HANDOFF_REFERENCE_LAYOUT),--reference-layout $(HANDOFF_REFERENCE_LAYOUT))
+
+handoff-compare:
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: give HANDOFF_REFERENCE, the hand-off folder to compare with"; exit 1; }
+	@mkdir -p $(HANDOFF_LOGS)
+	set -o pipefail; $(call handoff_compare,$(HANDOFF_DIR)/rdoq.lef,$(HANDOFF_DIR)/rdoq_pins.txt) 2>&1 | tee $(HANDOFF_LOGS)/compare.log
 
 # port budgets that the models give, for the integration notes
 # The data slew is about what the constraints' port driver (BUFx4) gives into a

@@ -40,7 +40,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write or check the manifest of the hand-off views.")
     parser.add_argument("action", choices=("write", "check"))
     parser.add_argument("--handoff", required=True, help="folder of the views")
-    parser.add_argument("--results", required=True, help="folder of the flow's final database")
+    parser.add_argument("--results", required=True, help="folder of the final database")
+    parser.add_argument("--stage", default="6_final", help="stage of the final database, such as 6_final or an ECO's")
     parser.add_argument("--reports", required=True, help="folder with what each corner session read")
     parser.add_argument("--spef-slow", default="", help="parasitics of the slow model; the flow's when empty")
     parser.add_argument("--spef-fast", default="", help="parasitics of the fast model; the flow's when empty")
@@ -68,11 +69,11 @@ def same_file(first, second):
 
 def expected_sources(args, corner):
     results = Path(args.results)
-    spef = {"slow": args.spef_slow, "fast": args.spef_fast}.get(corner) or str(results / "6_final.spef")
+    spef = {"slow": args.spef_slow, "fast": args.spef_fast}.get(corner) or str(results / f"{args.stage}.spef")
     return {
-        "database": str(results / "6_final.odb"),
-        "layout": str(results / "6_final.def"),
-        "gds": str(results / "6_final.gds"),
+        "database": str(results / f"{args.stage}.odb"),
+        "layout": str(results / f"{args.stage}.def"),
+        "gds": str(results / f"{args.stage}.gds"),
         "parasitics": spef,
     }
 
@@ -210,7 +211,7 @@ def check(args, manifest):
             print(f"pass {view}: {entry['size']} bytes{corner}, its {' and '.join(entry['sources'])} unchanged")
 
     if args.signoff_report:
-        faults += check_signoff(args.signoff_report, recorded)
+        faults += check_signoff(args.signoff_report, recorded, args.stage)
 
     for fault in faults:
         print(f"FAIL {fault}")
@@ -219,7 +220,7 @@ def check(args, manifest):
     print("handoff_manifest: pass")
 
 
-def check_signoff(report_path, recorded):
+def check_signoff(report_path, recorded, stage):
     """Hold the views to the layout that the sign-off run read."""
     try:
         report = json.loads(Path(report_path).read_text())
@@ -227,7 +228,7 @@ def check_signoff(report_path, recorded):
     except (OSError, ValueError, KeyError) as error:
         return [f"cannot read the sign-off report {report_path}: {error}"]
     faults = []
-    for view, role, suffix in (("rdoq_pins.txt", "layout", "6_final.def"), ("rdoq.gds", "gds", "6_final.gds")):
+    for view, role, suffix in (("rdoq_pins.txt", "layout", f"{stage}.def"), ("rdoq.gds", "gds", f"{stage}.gds")):
         signed = [digest for name, digest in inputs.items() if name.endswith(suffix)]
         if len(signed) != 1:
             faults.append(f"the sign-off report names {len(signed)} files ending in {suffix}, not one")

@@ -99,3 +99,33 @@ IDLE_CHECK_VARS := CHECK_RESULTS=$(IDLE_RESULTS) CHECK_STAGE=7_idle SIGNOFF_OUT=
     CHECKS_DIR=build/checks-idle SPARE_REFERENCE=$(RESULTS_DIR)/3_spares.def SPARES_USED=$(IDLE_RESULTS)/eco_spares.txt
 idle-checks:
 	@$(MAKE) --no-print-directory checks $(IDLE_CHECK_VARS)
+
+# hand-off views of the ECO layout
+# The base's hand-off targets run on the ECO's final database, with its own
+# folders and keys, and build it through the ECO's stages only. For a release,
+# give the extraction and report of the ECO's sign-off run in
+# HANDOFF_PARASITICS and HANDOFF_SIGNOFF_REPORT (build/signoff/idle).
+IDLE_HANDOFF_DIR := $(IDLE_DIR)/handoff
+IDLE_HANDOFF_VARS := HANDOFF_RESULTS=$(IDLE_RESULTS) HANDOFF_STAGE=7_idle HANDOFF_DIR=$(IDLE_HANDOFF_DIR) \
+    HANDOFF_REPORTS=$(IDLE_REPORTS) HANDOFF_KEYS=$(IDLE_KEYS) HANDOFF_STAGE_LOGS=$(IDLE_LOGS) \
+    HANDOFF_CONFIG=$(IDLE_CONFIG) HANDOFF_FINAL_TARGET=idle-final HANDOFF_GDS_TARGET=idle-gds \
+    HANDOFF_CHECK_DIR=build/checks-idle/handoff SIGNOFF_OUT=$(IDLE_SIGNOFF_OUT) \
+    HANDOFF_OLDER_DATABASE=$(IDLE_BASE_DEF:.def=.odb) \
+    HANDOFF_REFERENCE=$(FLOW_DIR)/handoff HANDOFF_REFERENCE_LAYOUT=$(IDLE_BASE_SHA256)
+
+.PHONY: idle-handoff idle-handoff-check idle-handoff-selftest idle-handoff-compare
+
+idle-handoff:
+	@$(MAKE) --no-print-directory handoff $(IDLE_HANDOFF_VARS)
+
+idle-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check $(IDLE_HANDOFF_VARS)
+
+idle-handoff-selftest:
+	@$(MAKE) --no-print-directory handoff-selftest $(IDLE_HANDOFF_VARS)
+
+# The LEF and pin order must equal those of release 1.1 in build/flow/handoff,
+# which this target reads and never builds, so that it cannot rebuild the
+# release's models with other parasitics.
+idle-handoff-compare:
+	@$(MAKE) --no-print-directory handoff-compare $(IDLE_HANDOFF_VARS)

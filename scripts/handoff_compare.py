@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# Abstract and pin order against a reference release
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+# The layout tool heads its LEF with a generator line, and a date line may
+# follow. Neither describes the block, so they are set aside in the header.
+HEADER_LINES = 3
+SET_ASIDE = re.compile(r"^\s*(#|/\*|\*)\s*(generated-by|date)\b", re.I)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a LEF and a pin order view to those of a reference release.")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--reference", required=True, help="hand-off folder of the reference release")
+    parser.add_argument("--reference-layout", default="", help="SHA-256 of the final DEF that the reference must come from")
+    args = parser.parse_args()
+
+    reference = Path(args.reference)
+    faults = check_reference(reference, args.reference_layout)
+    if faults:
+        report(faults)
+    for path, name in ((Path(args.lef), "rdoq.lef"), (Path(args.pins), "rdoq_pins.txt")):
+        faults += compare(path, reference / name)
+    report(faults)
+    print("handoff_compare: pass")
+
+
+def sha256(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def check_reference(reference, layout):
+    """The reference views must be those that its manifest records."""
+    manifest = reference / "MANIFEST"
+    try:
+        views = json.loads(manifest.read_text())["views"]
+    except (OSError, ValueError, KeyError) as error:
+        return [f"cannot read the reference manifest {manifest}: {error}"]
+    faults = []
+    for name in ("rdoq.lef", "rdoq_pins.txt"):
+        path = reference / name
+        if not path.is_file():
+            faults.append(f"the reference has no {name}")
+        elif name not in views or sha256(path) != views[name]["sha256"]:
+            faults.append(f"the reference {name} differs from the file that {manifest} records")
+    built_from = views.get("rdoq_pins.txt", {}).get("sources", {}).get("layout", {}).get("sha256", "")
+    if layout and built_from != layout:
+        faults.append(f"the reference was built from layout sha256 {built_from[:12] or 'none'}, not {layout[:12]}")
+    if not faults:
+        print(f"handoff_compare: reference {reference}, built from layout sha256 {built_from[:12]}")
+    return faults
+
+
+def compare(path, reference_path):
+    print(f"handoff_compare: {path} against {reference_path}")
+    if not path.is_file():
+        return [f"{path.name} is missing"]
+    lines = path.read_bytes().split(b"\n")
+    reference_lines = reference_path.read_bytes().split(b"\n")
+    aside = 0
+    for number, (line, reference_line) in enumerate(zip(lines, reference_lines), 1):
+        if line == reference_line:
+            continue
+        text, reference_text = (value.decode(errors="replace") for value in (line, reference_line))
+        if number <= HEADER_LINES and SET_ASIDE.match(text) and SET_ASIDE.match(reference_text):
+            print(f"  line {number} set aside: '{text.strip()}' against '{reference_text.strip()}'")
+            aside += 1
+            continue
+        return [f"{path.name} line {number} differs from the reference: '{text.strip()}' against '{reference_text.strip()}'"]
+    if len(lines) != len(reference_lines):
+        return [f"{path.name} has {len(lines)} lines, the reference {len(reference_lines)}"]
+    note = f", {aside} generator or date lines set aside" if aside else ", byte for byte"
+    print(f"pass {path.name}: equal to the reference in {len(lines)} lines{note}")
+    return []
+
+
+def report(faults):
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        sys.exit(f"handoff_compare: FAIL {len(faults)} faults")
+
+
+if __name__ == "__main__":
+    main()
