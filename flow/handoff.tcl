@@ -110,7 +110,38 @@ puts "handoff: wrote rdoq_$corner.lib"
 # netlist leaves out fill and taps, which carry no logic and have no timing
 # view, so that it links from Liberty alone.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $out rdoq.lef]
+    set lef_file [file join $out rdoq.lef]
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # move the supply pins behind the signal pins
+    # The abstract lists pins in the database's order. The flow's database
+    # holds the supply pins last, and a database read from DEF (an ECO's)
+    # holds them first, so they are put last to give both the same abstract.
+    set in [open $lef_file]
+    set lef [read $in]
+    close $in
+    set supply_pins ""
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        set name [$bterm getName]
+        set start [string first "\n  PIN $name\n" $lef]
+        set end [string first "\n  END $name\n" $lef $start]
+        if {$start < 0 || $end < 0} {
+            flow::fail "the abstract has no pin $name"
+        }
+        set end [expr {$end + [string length "\n  END $name"]}]
+        append supply_pins [string range $lef $start [expr {$end - 1}]]
+        set lef [string replace $lef $start [expr {$end - 1}]]
+    }
+    set obstructions [string first "\n  OBS\n" $lef]
+    if {$obstructions < 0} {
+        flow::fail "the abstract has no obstructions"
+    }
+    set lef [string range $lef 0 [expr {$obstructions - 1}]]$supply_pins[string range $lef $obstructions end]
+    set out_lef [open $lef_file w]
+    puts -nonewline $out_lef $lef
+    close $out_lef
+
     file copy -force $spef [file join $out rdoq.spef]
     file copy -force $project_sdc [file join $out rdoq.sdc]
     remove_fillers
