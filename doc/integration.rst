@@ -421,6 +421,57 @@ every read-back even when one fails:
 
 ``make handoff-selftest`` damages a copy of each view (a moved pin, a
 removed arc, an unknown cell, a swapped pair of pins, a database rebuilt
-after the views and a missing view) and passes only if every read-back
-fails on its fault. ``make handoff-budgets`` prints the port timing
-tables of this document from the current models.
+after the views, a sign-off report of another layout and a missing view)
+and passes only if every read-back fails on its fault. A case that cannot
+run fails the self-test too, which is the case for the sign-off report
+when no sign-off run has been made. ``make handoff-budgets`` prints the
+port timing tables of this document from the current models.
+
+Views of the idle ECO
+---------------------
+
+The idle ECO is a metal-only change of the release 1.1 database, built by
+``make idle`` into ``build/idle/results/7_idle.*`` (eco/idle/idle.mk). Its
+views are written by the same hand-off stages from that database into
+``build/idle/handoff/``, with a manifest of their own and their stage keys
+in ``build/idle/keys/``. These targets build the ECO's database through the
+ECO's own stages, and never write the base's views or results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make idle-handoff``
+     - the ECO's views and their manifest
+   * - ``make idle-handoff-check``
+     - every read-back above, with the views held to ``7_idle.def`` and the models to ``signoff/rdoq_idle.toml``
+   * - ``make idle-handoff-selftest``
+     - the damaged-view cases on the ECO's views, and two cases of the comparison below
+   * - ``make idle-handoff-compare``
+     - the abstract and the pin order against those of release 1.1
+
+A change in metal only must leave the abstract and the pin order exactly
+as release 1.1 has them, so ``make idle-handoff-compare`` holds
+``rdoq.lef`` and ``rdoq_pins.txt`` to the views in ``build/flow/handoff/``
+byte for byte. A generator or date line in the first three lines of a file
+is set aside. The comparison first checks that the release views are the
+files that their manifest records and that the manifest names the release
+1.1 final DEF, and then gives the first line that differs. It reads the
+release views and never builds them, so build them first with the release
+commands above. The self-test gives it a copy of the LEF with one pin moved
+and a pin order with two pins swapped.
+
+The abstract lists the supply pins after the signal pins. The flow's own
+database holds them last, but a database read from DEF, as the ECO's is,
+holds them first, and the LEF would differ from release 1.1 in their
+place alone.
+
+For the ECO's release, give its sign-off run's extraction and report:
+
+.. code-block:: sh
+
+   make idle-handoff idle-handoff-check idle-handoff-selftest \
+       HANDOFF_PARASITICS=build/signoff/idle/parasitics \
+       HANDOFF_SIGNOFF_REPORT=build/signoff/idle/report.json
+   make idle-handoff-compare
