@@ -3,6 +3,7 @@
 source flow/lib.tcl
 set corner [flow::env HANDOFF_CORNER]
 set out [flow::env HANDOFF_DIR]
+set stage [flow::env HANDOFF_STAGE 6_final]
 file mkdir $out
 
 # read one corner alone
@@ -19,7 +20,7 @@ if {$corner eq "fast"} {
 foreach lib [concat $libraries [flow::env MACRO_LIB]] {
     read_liberty $lib
 }
-read_db [flow::result 6_final.odb]
+read_db [flow::result $stage.odb]
 
 # read the constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the
@@ -44,7 +45,7 @@ flow::read_built_constraints
 # read the parasitics of this corner
 # HANDOFF_SPEF names sign-off's extraction of the corner. Without it the
 # flow's own extraction serves both corners.
-set spef [flow::env HANDOFF_SPEF [flow::result 6_final.spef]]
+set spef [flow::env HANDOFF_SPEF [flow::result $stage.spef]]
 read_spef $spef
 puts "handoff: $corner parasitics from $spef"
 
@@ -109,7 +110,38 @@ puts "handoff: wrote rdoq_$corner.lib"
 # netlist leaves out fill and taps, which carry no logic and have no timing
 # view, so that it links from Liberty alone.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $out rdoq.lef]
+    set lef_file [file join $out rdoq.lef]
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # move the supply pins behind the signal pins
+    # The abstract lists pins in the database's order. The flow's database
+    # holds the supply pins last, and a database read from DEF (an ECO's)
+    # holds them first, so they are put last to give both the same abstract.
+    set in [open $lef_file]
+    set lef [read $in]
+    close $in
+    set supply_pins ""
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        set name [$bterm getName]
+        set start [string first "\n  PIN $name\n" $lef]
+        set end [string first "\n  END $name\n" $lef $start]
+        if {$start < 0 || $end < 0} {
+            flow::fail "the abstract has no pin $name"
+        }
+        set end [expr {$end + [string length "\n  END $name"]}]
+        append supply_pins [string range $lef $start [expr {$end - 1}]]
+        set lef [string replace $lef $start [expr {$end - 1}]]
+    }
+    set obstructions [string first "\n  OBS\n" $lef]
+    if {$obstructions < 0} {
+        flow::fail "the abstract has no obstructions"
+    }
+    set lef [string range $lef 0 [expr {$obstructions - 1}]]$supply_pins[string range $lef $obstructions end]
+    set out_lef [open $lef_file w]
+    puts -nonewline $out_lef $lef
+    close $out_lef
+
     file copy -force $spef [file join $out rdoq.spef]
     file copy -force $project_sdc [file join $out rdoq.sdc]
     remove_fillers
@@ -129,7 +161,7 @@ file copy -force $session_sdc [file join $out rdoq_model.sdc]
 # note what this session read
 # The manifest of the views holds each view to these files.
 set inputs [open [flow::report handoff_$corner.inputs] w]
-foreach {role path} [list database [flow::result 6_final.odb] parasitics $spef constraints $project_sdc] {
+foreach {role path} [list database [flow::result $stage.odb] parasitics $spef constraints $project_sdc] {
     puts $inputs [list $role [file normalize $path] [file size $path] [file mtime $path]]
 }
 puts $inputs [list mode [flow::env SIGNOFF_MODE flow]]
