@@ -113,6 +113,7 @@ checks:
 # extraction of its own corner, and then read back.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_VIEWS = HANDOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+IDLE_SIGNOFF_VIEWS = HANDOFF_PARASITICS=$(IDLE_SIGNOFF_OUT)/parasitics HANDOFF_SIGNOFF_REPORT=$(IDLE_SIGNOFF_OUT)/report.json
 
 signoff:
 	@failed=""; \
@@ -133,6 +134,12 @@ signoff:
 	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed idle-signoff"; \
 	echo "signoff: running the project's checks on the idle ECO"; \
 	$(MAKE) --no-print-directory idle-checks || failed="$$failed idle-checks"; \
+	echo "signoff: building the idle ECO's hand-off views and picture from its signed-off database"; \
+	$(MAKE) --no-print-directory idle-handoff idle-picture $(IDLE_SIGNOFF_VIEWS) || failed="$$failed idle-views"; \
+	echo "signoff: reading the idle ECO's views back"; \
+	$(MAKE) --no-print-directory idle-handoff-check $(IDLE_SIGNOFF_VIEWS) || failed="$$failed idle-handoff-check"; \
+	$(MAKE) --no-print-directory idle-handoff-selftest $(IDLE_SIGNOFF_VIEWS) || failed="$$failed idle-handoff-selftest"; \
+	$(MAKE) --no-print-directory idle-handoff-compare || failed="$$failed idle-handoff-compare"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 

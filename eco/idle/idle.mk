@@ -22,7 +22,7 @@ IDLE_LAYERS := M2-M4
 IDLE_PATH_NETS := block_idle block_idle_buffered status_bit3 _033435_ _017033_
 
 .PHONY: idle idle-base idle-base-selftest idle-src idle-synth idle-route idle-splice idle-final idle-gds
-.PHONY: idle-signoff idle-checks idle-function idle-picture
+.PHONY: idle-signoff idle-checks idle-function idle-picture idle-bench
 
 idle: idle-gds
 
@@ -90,6 +90,10 @@ idle-gds: idle-final
 # sign-off of the patched design on the ECO layout
 idle-signoff: idle-gds idle-synth
 	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# the patched design and bench alone, for CI
+idle-bench: idle-src
+	signoff run $(IDLE_CONFIG) --only lock,design,bench --out build/signoff/idle-bench -j $(THREADS)
 
 idle-function: idle-src
 	signoff run $(IDLE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/idle-function -j $(THREADS)
