@@ -10,6 +10,10 @@ gds = "build/idle/results/7_idle.gds"
 # metal-only change on the release 1.1 base
 [frozen]
 start = "build/flow/results/6_final.def"
+# Left out of keep: netlist and logic, which the ECO changes by design
+# (spares take new inputs and five base pins move); placement, which
+# base_layers holds more strictly with fill included; ports, which pins and
+# pin_order hold shape by shape and in order.
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 # The ECO routes on M1 to M4 and removes three old segments on M5, so the
 # layers from V5 up, the power mesh on M8 and M9 among them, stay as they are.
