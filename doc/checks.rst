@@ -81,6 +81,13 @@ stops or a result that cannot be read fails the check.
 layout and passes only if every one is caught with the fault that it
 carries. The bad inputs are in ``tests/cases/checks/``.
 
+``make idle-checks`` runs the same six checks on the idle ECO's layout
+(``build/idle/results/7_idle``) with the parasitics of its own sign-off run
+(``build/signoff/idle``). The reset check then applies the ECO's RTL patch
+to its copy of the RTL (``RESET_PATCH``), and the spare check takes the
+ECO's list of used spares (``SPARES_USED``). ``make signoff`` runs it after
+the ECO's sign-off run, with logs in ``build/checks-idle/``.
+
 Scan shift
 ----------
 
@@ -237,7 +244,16 @@ spare moved by 1.08 um, every cell of one kind removed, an input moved to a
 functional net, an output given a functional load, and a flop's ``CLK``
 disconnected. Each run must fail with the line that names its fault, and
 the target prints the fault that was applied and the line that caught it.
-Faults that the layout already has do not count for the self-test.
+Faults that the layout already has do not count for the self-test. A
+last case gives the check a list of used spares that names a spare still
+on its tie net and a name that is no spare, and both must fail.
+
+An ECO that takes spares into use gives the check its list of them (one
+name and reason a line) in ``SPARES_USED``. Each listed spare must then be
+off its tie net on every input and drive a load, the other spares are held
+to the rules above, and the distance table measures the unused spares
+only. Without the list, the check fails on exactly the spares that the ECO
+took.
 
 Clock slew
 ----------
