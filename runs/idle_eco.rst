@@ -163,9 +163,36 @@ What failed on the way
   bench, coverage, crossings, equiv and frozen (13 of 13) before it was
   stopped for the slew fix.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone of 2b44b3d
+with an empty build folder rebuilt the release 1.1 base with its final DEF
+byte for byte, signed it off (``SIGNOFF PASS rdoq: 28 passed``), built the
+ECO (final DEF SHA-256 ``523f7da5``, equal to the working build's) and
+signed off ``signoff/rdoq_idle.toml``::
+
+    PASS  frozen       13 of 13 items passed
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rdoq_idle: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: failed: none
+
+The figures of the ECO equal release 1.1's at sign-off: setup +36.2 ps at
+SS (TT +333.0, FF +402.5), hold +27.9 ps at SS and +9.9 ps at FF, shift
++4,138 ps, clock slew 33.8 ps at TT, skew 19.3 ps, port skew 6.7 ps, IR
+drop 0.92%, 56.3 mW, DRC 0 beyond the stock markers, and cells added,
+removed, moved and resized 0 with 28 nets rerouted. The loop check on
+sign-off's parasitics reads +41.9 ps, as on release 1.1, and every project
+check passed. The port budgets at SS from the ECO's models are coef 391.0 /
+408.8 ps, res 422.9 / 398.8 ps and apb 565.5 / 194.5 ps, against 633 and
+4,700 ps. 17 of sign-off's 116 DRC windows hold wire of the rerouted nets
+(``scripts/drc_windows.py``: windows 6, 8, 15, 36, 40, 56, 57, 58, 66, 88,
+91, 94, 98, 105, 106, 109 and 110), and none has a marker beyond the stock
+rules. The release run at the commit with these figures has not been made.
+
 Not checked here
 ----------------
 
-- The flow's figures above are not sign-off's; the record run gives those.
+- The release run.
 - The three removed M5 segments change the M5 and V4 masks. Holding them
   would take an ECO mapping that keeps the two pins they served.
