@@ -67,7 +67,7 @@ stage_results = $(foreach suffix,odb def v,$(RESULTS_DIR)/$(1).$(suffix))
 LOAD_INPUTS := flow/lib.tcl $(CONSTRAINTS) $(WIRE_VALUES)
 LOAD_VARS := $(CONSTRAINT_VARS) PLATFORM_DIR RESULTS_DIR REPORTS_DIR
 
-.PHONY: synth floorplan place spares cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv early flow-checks
+.PHONY: synth floorplan place spares cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv equiv-final early flow-checks
 .PHONY: handoff-slow handoff-fast handoff-pins handoff-gds handoff-manifest picture-layout picture-placed stages-selftest
 
 # synthesis
@@ -234,6 +234,13 @@ stages-selftest:
 equiv: place
 	@mkdir -p $(LOGS_DIR)
 	$(EQUIV_JOB) $(RESULTS_DIR)/3_place.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv 2>&1 | tee $(LOGS_DIR)/equiv.log
+
+# equivalence of the final netlist with the RTL
+# Sign-off's rtl check leaves some compare points of the multipliers to
+# random cycles; this job proves the whole final netlist.
+equiv-final: finish
+	@mkdir -p $(LOGS_DIR)
+	$(EQUIV_JOB) $(RESULTS_DIR)/6_final.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv-final 2>&1 | tee $(LOGS_DIR)/equiv-final.log
 
 # what a landing must pass after placement
 flow-checks: check-floorplan test-check-floorplan equiv early

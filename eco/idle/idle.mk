@@ -22,7 +22,7 @@ IDLE_LAYERS := M2-M4
 IDLE_PATH_NETS := block_idle block_idle_buffered status_bit3 _033435_ _017033_
 
 .PHONY: idle idle-base idle-base-selftest idle-src idle-synth idle-route idle-splice idle-final idle-gds
-.PHONY: idle-signoff idle-checks idle-function idle-picture idle-bench
+.PHONY: idle-signoff idle-checks idle-function idle-picture idle-bench idle-equiv
 
 idle: idle-gds
 
@@ -106,6 +106,14 @@ IDLE_CHECK_VARS := CHECK_RESULTS=$(IDLE_RESULTS) CHECK_STAGE=7_idle SIGNOFF_OUT=
 # to time the loop on the flow's extraction.
 idle-checks:
 	@$(MAKE) --no-print-directory checks $(IDLE_CHECK_VARS)
+
+# equivalence of the ECO's final netlist with the patched RTL
+# Sign-off's rtl check leaves some compare points of the multipliers to
+# random cycles; this job proves the whole ECO netlist.
+idle-equiv: idle-final idle-synth
+	@mkdir -p $(IDLE_DIR)/logs
+	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(IDLE_SRC)/design.json"))["files"]))')" \
+	    $(EQUIV_JOB) $(IDLE_RESULTS)/7_idle.v $(IDLE_DIR)/synth/stages $(IDLE_DIR)/equiv 2>&1 | tee $(IDLE_DIR)/logs/equiv.log
 
 # picture of the ECO layout, each used spare circled in red
 idle-picture: idle-final
