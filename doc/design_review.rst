@@ -264,3 +264,8 @@ Findings on the idle ECO (revision 2)
      - medium
      - Bit 0 takes the response terms of a zero bit and bit 1 those of a one bit, on existing gates and a freed OR2; no spare is needed.
      - sign-off's equiv and rtl checks against the patched RTL; ``+test=tables`` (``ID``) and every register compare of the bench
+   * - E7
+     - Sign-off's rtl check on the ECO passes with 479 of its 48,152 compare points, the squares of the branch metric, resting on 20,000 random cycles rather than a proof (478 on the base), so a wrong rewiring that reached only those points could pass it.
+     - medium
+     - The ECO does not touch the branch metric; the project's equivalence job proves the whole final netlists against their RTL, beside sign-off's check.
+     - ``make idle-equiv`` and ``make equiv-final`` (both proved), and the same job failing on a copy of the ECO netlist with one spare NAND2 made an AND2 (runs/idle_eco.rst, section Equivalence of the final netlists)

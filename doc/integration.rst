@@ -505,6 +505,63 @@ database holds them last, but a database read from DEF, as the ECO's is,
 holds them first, and the LEF would differ from release 1.1 in their
 place alone.
 
+What changes for the core's integrator in revision 2:
+
+- The abstract (``rdoq.lef``) and the pin order equal release 1.1's byte
+  for byte, as ``make idle-handoff-compare`` showed in the release run of
+  release 1.2, so the core's floorplan, pin placement and routing to the
+  block stay as they are.
+- The netlist, the SPEF and the GDS are new: 28 nets carry new wire on M1
+  to M4, and the M5 and V4 masks lose three short segments.
+- The timing models are new. Read with ``make handoff-budgets`` from the
+  models of the two release runs at the same data slew, clock slew and
+  load as the tables above, only these worst values change, by at most
+  2.5 ps; every other value of those tables is unchanged.
+
+.. list-table:: Port timing that changes in revision 2 (ps)
+   :header-rows: 1
+
+   * - value
+     - release 1.1
+     - revision 2
+   * - ``pclk`` insertion, SS early / late
+     - 56.5 / 67.5
+     - 57.7 / 68.3
+   * - ``pclk`` insertion, FF early / late
+     - 34.9 / 41.3
+     - 35.4 / 41.8
+   * - ``res_ready`` setup, SS / FF
+     - 145.7 / 67.8
+     - 146.3 / 68.0
+   * - APB inputs setup, SS / FF
+     - 495.6 / 257.5
+     - 497.2 / 258.8
+   * - ``coef_ready`` late output, FF
+     - 367.4
+     - 367.5
+   * - ``res_valid``, ``res_data`` late output, SS
+     - 610.1
+     - 611.6
+   * - APB outputs late / early, SS
+     - 250.7 / 162.1
+     - 252.3 / 163.4
+   * - APB outputs late / early, FF
+     - 137.7 / 92.5
+     - 138.5 / 93.3
+   * - share of the period at SS, ``res_*`` inputs / outputs
+     - 422.3 / 397.4
+     - 422.9 / 398.8
+   * - share of the period at SS, ``apb_*`` inputs / outputs
+     - 563.0 / 194.2
+     - 565.5 / 194.5
+
+Every share stays within what the budgets leave (633 and 4,700 ps), and
+the hold figures above (-21.7 ps on inputs, 35.3 ps on outputs, both at
+FF) are unchanged. The new wire runs beside the APB slave and the result
+path, so added coupling on the ``pclk`` tree and on those paths is the
+likely cause; it was not traced net by net. Firmware of revision 2 may use
+``IDLE`` as the Software section above says; ``ID`` reads 0x5244_0002.
+
 For the ECO's release, give its sign-off run's extraction and report:
 
 .. code-block:: sh

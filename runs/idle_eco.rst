@@ -188,11 +188,76 @@ check passed. The port budgets at SS from the ECO's models are coef 391.0 /
 4,700 ps. 17 of sign-off's 116 DRC windows hold wire of the rerouted nets
 (``scripts/drc_windows.py``: windows 6, 8, 15, 36, 40, 56, 57, 58, 66, 88,
 91, 94, 98, 105, 106, 109 and 110), and none has a marker beyond the stock
-rules. The release run at the commit with these figures has not been made.
+rules.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a fresh clone of 00253d1
+(the commit that holds the record run's ``runs/signoff.csv``) with an empty
+build folder rebuilt the base (final DEF ``c4d0f37d``) and the ECO (final
+DEF ``523f7da5``), both byte for byte as in the record run, and signed off
+both configurations::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rdoq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       13 of 13 items passed, 558 s
+    PASS  drc          3 of 3 items passed, 4056 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rdoq_idle: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    handoff-check: 5 passed, 0 failed
+    handoff-selftest: every damaged view was caught
+    pass rdoq.lef: equal to the reference in 2727 lines, byte for byte
+    pass rdoq_pins.txt: equal to the reference in 333 lines, byte for byte
+    signoff: failed: none
+
+Every figure of sign-off's reports equals the record run's, on both
+configurations, and the project's checks passed on both layouts (loop
++41.9 ps on each). Against the record run, the ECO's models, abstract,
+netlist and pin order are identical; its SPEF differs only in its date
+line and its GDS only in the dates of its 190 library and structure
+headers. The base's views are identical to the record run's in the same
+way. The run took 2 h 50 min (base sign-off 58 min, ECO sign-off 71 min).
+
+Equivalence of the final netlists
+---------------------------------
+
+Sign-off's ``rtl`` check passed on both configurations, but with a note
+that it is not a full proof: 478 (base) and 479 (ECO) of its 48,152 compare
+points, all in the squares of the branch metric, rest on 20,000 random
+cycles. Its ``equiv`` check, of the ECO netlist against the synthesized
+patched RTL, has no such note. After the release commit, the project's own
+equivalence job (the one that ``make ci`` runs on the placed netlist) was
+given the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist and reference
+     - result
+   * - ``make equiv-final``
+     - ``6_final.v`` against the RTL
+     - equivalent, proved in 28 s
+   * - ``make idle-equiv``
+     - ``7_idle.v`` against the patched RTL
+     - equivalent, proved in 28 s
+   * - the same job on a copy of ``7_idle.v`` with ``spare_18_nand2_0`` made an AND2
+     - against the patched RTL
+     - fails (no proof; 15,913 points differ)
+
+Both proofs hold ``scan_en`` at 0 and leave the registers' start state
+free, as the job does on the placed netlist; they set aside the 761,278
+instances that drive no compared point (756,321 of them fill cells, the rest cells such as the unused spares).
+The job's proof stands beside sign-off's check and does not change its
+verdict.
 
 Not checked here
 ----------------
 
-- The release run.
 - The three removed M5 segments change the M5 and V4 masks. Holding them
   would take an ECO mapping that keeps the two pins they served.
+- The ECO's final stage reads the spliced DEF without the platform's wire
+  values, so its flow report reads about 2 ps of setup pessimistically
+  (runs/def_timing.rst). Sign-off's figures do not depend on it.
