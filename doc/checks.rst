@@ -268,6 +268,20 @@ layouts of the 1.1 base, at 83.1 ps and 60.3 ps at SS (runs/layout11.rst).
 Sign-off's clock check holds the clock pins' slew at the typical corner to
 60 ps on its own.
 
+Equivalence of the final netlists
+---------------------------------
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL, but
+leaves some compare points in the squares of the branch metric to random
+cycles (478 on the base, 479 on the idle ECO). ``make equiv-final`` runs
+the project's equivalence job, which ``make ci`` runs on the placed
+netlist, on ``6_final.v`` against ``rtl/``, and ``make idle-equiv`` on the
+ECO's ``7_idle.v`` against the patched RTL. The job holds ``scan_en`` at 0
+and leaves the registers' start state free; it fails unless the checker
+proves the two equivalent. Both proved on the release 1.2 layouts, and the
+ECO's job failed on a copy of the netlist with one used spare NAND2 made an
+AND2 (runs/idle_eco.rst). ``make signoff`` does not run these targets.
+
 Results
 -------
 
