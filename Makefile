@@ -278,7 +278,7 @@ pnr-script:
 	$(PNR) $(SCRIPT)
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := model-selftest cycle-check stages-selftest function idle-bench place flow-checks check-spares-placed
+CI_STEPS := model-selftest cycle-check stages-selftest function place flow-checks check-spares-placed
 
 .PHONY: ci $(CI_STEPS)
 
@@ -301,5 +301,3 @@ cycle-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# ECOs on the released layout
-include eco/idle/idle.mk

@@ -81,7 +81,7 @@ stops or a result that cannot be read fails the check.
 layout and passes only if every one is caught with the fault that it
 carries. The bad inputs are in ``tests/cases/checks/``.
 
-``make idle-checks`` runs the same six checks on the idle ECO's layout
+At release 1.2's commit (00253d1), ``make idle-checks`` runs the same six checks on the idle ECO's layout
 (``build/idle/results/7_idle``) with the parasitics of its own sign-off run
 (``build/signoff/idle``). The reset check then applies the ECO's RTL patch
 to its copy of the RTL (``RESET_PATCH``), and the spare check takes the
@@ -275,7 +275,8 @@ Sign-off's ``rtl`` check compares the final netlist with the RTL, but
 leaves some compare points in the squares of the branch metric to random
 cycles (478 on the base, 479 on the idle ECO). ``make equiv-final`` runs
 the project's equivalence job, which ``make ci`` runs on the placed
-netlist, on ``6_final.v`` against ``rtl/``, and ``make idle-equiv`` on the
+netlist, on ``6_final.v`` against ``rtl/``, and, at release 1.2's commit
+(00253d1), ``make idle-equiv`` on the
 ECO's ``7_idle.v`` against the patched RTL. The job holds ``scan_en`` at 0
 and leaves the registers' start state free; it fails unless the checker
 proves the two equivalent. Both proved on the release 1.2 layouts, and the

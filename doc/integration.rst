@@ -402,6 +402,10 @@ each of those must be off its tie net and drive a load, and the others are
 checked as placed. Without the list the check fails on exactly the spares
 that the change took.
 
+The idle ECO's targets, files and configuration named in this section are
+those of release 1.2's commit, 00253d1; they have left the current branch,
+which carries revision 2 in its sources.
+
 The idle ECO (revision 2) is built on the release 1.1 database by these
 targets, and ``make signoff`` runs them after the base's sign-off:
 
@@ -467,6 +471,10 @@ port timing tables of this document from the current models.
 
 Views of the idle ECO
 ---------------------
+
+The idle ECO's targets, files and configuration named in this section are
+those of release 1.2's commit, 00253d1; they have left the current branch,
+which carries revision 2 in its sources.
 
 The idle ECO is a metal-only change of the release 1.1 database, built by
 ``make idle`` into ``build/idle/results/7_idle.*`` (eco/idle/idle.mk). Its

@@ -372,6 +372,10 @@ Revision 2 of the block (``ID`` 0x5244_0002) adds ``STATUS.IDLE``, so that
 firmware can tell when the block holds no block before it resets the core or
 ends a stream. In revision 1 (``ID`` 0x5244_0001) bit 3 of ``STATUS`` reads 0.
 
+``ID`` names the register map and the behaviour at the ports, not the
+layout: every layout of revision 2 reads 0x5244_0002, the metal-only ECO of
+release 1.2 and the new layout of release 1.3 alike.
+
 ``IDLE`` is 1 in a cycle of ``clk`` exactly when no block is taken or held
 anywhere in the block and no result beat is offered. A block counts as
 taken from the cycle after its first beat is taken on the coefficient bus

@@ -263,9 +263,10 @@ Not covered
 Revision 2: idle status
 -----------------------
 
-The bench of revision 2 is a patch (``eco/idle/tb.patch``) that make
-applies to a copy of the bench together with the RTL patch of the same
-change. It expects ``ID`` 0x5244_0002 and checks ``STATUS.IDLE`` (bit 3),
+At release 1.2's commit (00253d1) the bench of revision 2 is a patch
+(``eco/idle/tb.patch``) that make applies to a copy of the bench together with the RTL patch of the same
+change. After release 1.2, ``tb/rdoq_tb.sv`` itself is the bench of
+revision 2, and it is locked: it equals the patched copy byte for byte. It expects ``ID`` 0x5244_0002 and checks ``STATUS.IDLE`` (bit 3),
 which is no longer a reserved bit. The bench counts the blocks in flight at
 the ports, with the definition of the interface document, section Idle
 status. The count is not used from a core reset until four cycles after it

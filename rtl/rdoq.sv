@@ -109,6 +109,11 @@ module rdoq
   logic [LANES-1:0]       result_last;
   logic [LANES-1:0]       result_ready;
 
+  // idle status
+  logic                   distributor_idle;
+  logic                   merger_idle;
+  logic                   block_idle;
+
   assign scan_out = 8'd0;
 
   // Synchronize each reset into each clock
@@ -175,6 +180,7 @@ module rdoq
     .window_open(window_open),
     .window_pending(window_pending),
     .lane_busy(busy),
+    .block_idle(block_idle),
     .position(position),
     .frame_error(frame_error),
     .code_error(code_error),
@@ -223,7 +229,8 @@ module rdoq
     .window_start(window_start),
     .close(close),
     .frame_error(frame_error),
-    .code_error(code_error)
+    .code_error(code_error),
+    .idle(distributor_idle)
   );
 
   // Lanes, each behind its own clock gate
@@ -314,7 +321,16 @@ module rdoq
     .result_ready(result_ready),
     .res_valid(res_valid),
     .res_ready(res_ready),
-    .res_data(res_data)
+    .res_data(res_data),
+    .idle(merger_idle)
   );
+
+  // The lanes' busy bits cover a block from its first beat in the lane to its last result beat
+  // taken by the merger, and the merger's buffer the beats after that.
+  assign block_idle = distributor_idle && merger_idle && !(|busy);
+
+  // A beat on its way to a lane belongs to a block, so the block is not idle
+  idle_covers_beats : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    block_idle |-> !(|beat_valid));
 
 endmodule

@@ -26,7 +26,7 @@ module rdoq_apb_slave (
   input  logic        response_error
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5244_0001;
+  localparam logic [31:0] IDENTIFIER = 32'h5244_0002;
 
   logic access_open;
   logic response_ready;

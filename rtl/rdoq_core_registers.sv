@@ -21,6 +21,7 @@ module rdoq_core_registers #(
   input  logic             window_open,
   input  logic             window_pending,
   input  logic [LANES-1:0] lane_busy,
+  input  logic             block_idle,
   input  logic [10:0]      position,
 
   // error events
@@ -80,6 +81,7 @@ module rdoq_core_registers #(
         read_value[0] = window_open;
         read_value[1] = window_pending;
         read_value[2] = complete;
+        read_value[3] = block_idle;
         read_value[4 +: LANES] = lane_busy;
         access_error = request_write;
       end

@@ -38,7 +38,10 @@ module rdoq_distributor
 
   // error events
   output logic                       frame_error,
-  output logic                       code_error
+  output logic                       code_error,
+
+  // no beat held and no block being sent
+  output logic                       idle
 );
 
   // descriptor bits within a beat
@@ -319,6 +322,13 @@ module rdoq_distributor
       endcase
     end
   end
+
+  // A block is held from its first beat until its last beat, or pad, has gone to a lane
+  assign idle = !head_valid && !spare_valid && expect_first;
+
+  // The spare entry fills only behind a full head
+  spare_behind_head : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    spare_valid |-> head_valid);
 
   assign window_pending = frame_state == FRAME_PENDING;
   assign window_open = frame_state == FRAME_WINDOW;

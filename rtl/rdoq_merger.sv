@@ -21,7 +21,10 @@ module rdoq_merger #(
   // result bus
   output logic                  res_valid,
   input  logic                  res_ready,
-  output logic [95:0]           res_data
+  output logic [95:0]           res_data,
+
+  // no result beat in the output buffer
+  output logic                  idle
 );
 
   logic                 next_valid;
@@ -109,5 +112,7 @@ module rdoq_merger #(
 
   // Drop valid in the first cycle of reset
   assign res_valid = buffer_valid && !rst;
+
+  assign idle = !buffer_valid;
 
 endmodule

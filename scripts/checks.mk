@@ -106,14 +106,12 @@ checks:
 	test -z "$$failed"
 
 # full sign-off from the sources
-# The base is signed off first, then the idle ECO on it, each with its own
-# configuration and checks. Stages whose inputs are unchanged keep their results. Run clean-flow first
+# Stages whose inputs are unchanged keep their results. Run clean-flow first
 # to build every layout result again. The hand-off views are built after the
 # sign-off run from the same final database, each model with that run's
 # extraction of its own corner, and then read back.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_VIEWS = HANDOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
-IDLE_SIGNOFF_VIEWS = HANDOFF_PARASITICS=$(IDLE_SIGNOFF_OUT)/parasitics HANDOFF_SIGNOFF_REPORT=$(IDLE_SIGNOFF_OUT)/report.json
 
 signoff:
 	@failed=""; \
@@ -128,18 +126,6 @@ signoff:
 	echo "signoff: reading the views back"; \
 	$(MAKE) --no-print-directory handoff-check $(SIGNOFF_VIEWS) || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory handoff-selftest $(SIGNOFF_VIEWS) || failed="$$failed handoff-selftest"; \
-	echo "signoff: building the idle ECO on the release 1.1 database"; \
-	$(MAKE) --no-print-directory idle idle-synth idle-base-selftest || failed="$$failed idle-layout"; \
-	echo "signoff: running the sign-off command on the idle ECO"; \
-	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed idle-signoff"; \
-	echo "signoff: running the project's checks on the idle ECO"; \
-	$(MAKE) --no-print-directory idle-checks || failed="$$failed idle-checks"; \
-	echo "signoff: building the idle ECO's hand-off views and picture from its signed-off database"; \
-	$(MAKE) --no-print-directory idle-handoff idle-picture $(IDLE_SIGNOFF_VIEWS) || failed="$$failed idle-views"; \
-	echo "signoff: reading the idle ECO's views back"; \
-	$(MAKE) --no-print-directory idle-handoff-check $(IDLE_SIGNOFF_VIEWS) || failed="$$failed idle-handoff-check"; \
-	$(MAKE) --no-print-directory idle-handoff-selftest $(IDLE_SIGNOFF_VIEWS) || failed="$$failed idle-handoff-selftest"; \
-	$(MAKE) --no-print-directory idle-handoff-compare || failed="$$failed idle-handoff-compare"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 

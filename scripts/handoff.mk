@@ -10,7 +10,7 @@ REPORTS_DIR ?= $(FLOW_DIR)/reports
 # The base flow's final database by default. An ECO gives its own results
 # folder and stage, hand-off, report, key and log folders, sign-off
 # configuration, and the targets that build its database and GDS, so that
-# its views never start a base stage in its folders (eco/idle/idle.mk).
+# its views never start a base stage in its folders.
 HANDOFF_RESULTS ?= $(RESULTS_DIR)
 HANDOFF_STAGE ?= 6_final
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
