@@ -20,3 +20,6 @@ tools-present:
 	@missing=0; for command in $(TOOL_COMMANDS); do \
 	    if ! command -v $$command > /dev/null; then echo "tools: $$command is not installed"; missing=1; fi; \
 	done; test $$missing -eq 0
+
+# bench runs of the port comparison: file list, top, then plusargs
+COMPARE_SIM := tools/bench_sim.sh
