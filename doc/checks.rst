@@ -283,6 +283,90 @@ proves the two equivalent. Both proved on the release 1.2 layouts, and the
 ECO's job failed on a copy of the netlist with one used spare NAND2 made an
 AND2 (runs/idle_eco.rst). ``make signoff`` does not run these targets.
 
+Port comparison of two RTL versions
+-----------------------------------
+
+``make port-compare`` shows that a change of the RTL, such as clock gates
+on register banks, leaves the behaviour at the ports exactly as it was. It
+runs every bench run of ``design.json`` (the 12 entries of the bench's
+plusargs, each with ``+period_ns=1.111`` added as sign-off adds it) once on
+a reference RTL and once on the RTL of the working tree, and compares what
+every output of ``rdoq`` did in every cycle of both clocks.
+
+The reference is ``rtl/`` at commit c1fe3b3, which is release 1.2's RTL.
+The target takes it with git, together with that commit's list of files in
+``design.json``, into ``build/compare/port/reference/``. Set
+``COMPARE_REFERENCE`` to compare with another commit. The target fails with
+a message when git is missing or the commit is not in the clone, which can
+happen in a shallow clone. The new side is the files and include folders
+that the working tree's ``design.json`` names. Both sides run the locked
+bench ``tb/rdoq_tb.sv`` with the SRAM models in ``tb/models/`` and the cell
+models of the scan check (``make cell-models``) in the four-state
+simulator, so an unknown bit is compared as it is.
+
+``scripts/port_recorder.sv`` is bound into ``rdoq``, so the bench is left
+as it is. At every rising edge of ``clk`` and of ``pclk`` it writes one line
+with the clock, its edge count, the time and every output port
+(``coef_ready``, ``res_valid``, ``res_data``, ``apb_prdata``,
+``apb_pready``, ``apb_pslverr``, ``scan_out``), whether its valid is high
+or not. Each value is the one before the edge, as a register beyond the
+port would capture it. A last line marks a complete recording. Before the
+runs, ``scripts/port_compare.py`` reads the output ports of ``rdoq`` in
+both RTL versions and stops unless both lists and the recorder's list hold
+the same names and widths.
+
+The runs go 4 at a time (``COMPARE_JOBS``), and a run is stopped after
+600 s (``COMPARE_TIMEOUT``). The script prints each run's verdict as it
+ends, then compares the two recordings of each run line by line. A run
+fails when:
+
+- a sample differs. The first such sample is printed with the run, the
+  clock, its edge count, the time, and each port that differs with both
+  values.
+- either side did not end with ``BENCH PASS``, stopped, or left a
+  recording without its last line
+- the two recordings differ in length or hold no sample
+- a line of a recording cannot be read
+
+The last line counts the runs, the samples of each side, the runs with a
+difference and the failed runs, and the target fails unless both counts
+are 0. The output is kept in ``build/compare/port_compare.log``, and the
+logs and recordings of each run in ``build/compare/port/runs/``, which
+take about 330 MB. ``make checks`` and ``make signoff`` do not run the
+comparison.
+
+``make port-compare-selftest`` runs the same comparison with
+``tests/cases/compare/result_idle_load.patch`` applied to a copy of the new
+RTL in ``build/compare/selftest/new/``. The patch lets the result register
+of the output skid buffer load while it holds no beat, so ``res_data``
+changes while ``res_valid`` is low and every beat offered stays the same.
+The target passes only if the comparison fails with a difference and no
+run fails for another reason, so every bench run must also pass on the
+changed copy.
+
+Both targets were run on the working tree, whose ``rtl/`` is still the same
+as c1fe3b3's, with the cell models already built (they take about 23 s
+more the first time). The pass therefore shows that both sides run and
+record alike, not that a change was proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - run time
+   * - ``port-compare``
+     - pass: 12 runs, every one ``BENCH PASS`` on both sides, 2,598,382 samples each side (100,201 in ``small_blocks`` to 983,579 in ``update_beats``), 0 differences
+     - 21 s
+   * - ``port-compare-selftest``
+     - pass: every one of the 12 runs ``BENCH PASS`` on the changed copy, and every one differs in ``res_data`` at ``clk`` edge 3 (2.7775 ns), unknown in the reference and 0 in the changed copy
+     - 14 s
+
+The first difference is an unknown against a known value, but the
+changed copy also differs in known values. In the ``sizes`` run, 7,304
+samples hold known and different ``res_data`` values, the first at ``clk``
+edge 86,421 with ``res_valid`` low.
+
 Results
 -------
 
