@@ -310,7 +310,9 @@ with the clock, its edge count, the time and every output port
 (``coef_ready``, ``res_valid``, ``res_data``, ``apb_prdata``,
 ``apb_pready``, ``apb_pslverr``, ``scan_out``), whether its valid is high
 or not. Each value is the one before the edge, as a register beyond the
-port would capture it. A last line marks a complete recording. Before the
+port would capture it. A bus is written in hex, or in binary while any of
+its bits is unknown, because a hex digit that is partly unknown hides its
+known bits. A last line marks a complete recording. Before the
 runs, ``scripts/port_compare.py`` reads the output ports of ``rdoq`` in
 both RTL versions and stops unless both lists and the recorder's list hold
 the same names and widths.
@@ -332,7 +334,7 @@ The last line counts the runs, the samples of each side, the runs with a
 difference and the failed runs, and the target fails unless both counts
 are 0. The output is kept in ``build/compare/port_compare.log``, and the
 logs and recordings of each run in ``build/compare/port/runs/``, which
-take about 330 MB. ``make checks`` and ``make signoff`` do not run the
+take about 490 MB. ``make checks`` and ``make signoff`` do not run the
 comparison.
 
 ``make port-compare-selftest`` runs the same comparison with
@@ -357,10 +359,10 @@ record alike, not that a change was proved.
      - run time
    * - ``port-compare``
      - pass: 12 runs, every one ``BENCH PASS`` on both sides, 2,598,382 samples each side (100,201 in ``small_blocks`` to 983,579 in ``update_beats``), 0 differences
-     - 21 s
+     - 23 s
    * - ``port-compare-selftest``
      - pass: every one of the 12 runs ``BENCH PASS`` on the changed copy, and every one differs in ``res_data`` at ``clk`` edge 3 (2.7775 ns), unknown in the reference and 0 in the changed copy
-     - 14 s
+     - 12 s
 
 The first difference is an unknown against a known value, but the
 changed copy also differs in known values. In the ``sizes`` run, 7,304
