@@ -17,6 +17,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/compare.mk
+include scripts/power_window.mk
 
 .DEFAULT_GOAL := gds
 

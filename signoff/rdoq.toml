@@ -57,8 +57,20 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # activity for power
+# The window is the workload's measured segment, from its first beat taken
+# to its last result beat (40,512 cycles), which make power-window holds to
+# the bench. The table update before it is left out.
 [power]
 workload = "test=workload"
+from_ns = 96034.284
+to_ns = 141043.116
+
+# The block's own power over that window: at most 90% of release 1.2's
+# 27.636 mW, measured on its final database (runs/power_baseline.rst).
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.872
 
 # clock domain crossings
 # Each reset enters two-flop synchronizers alone. Shift mode runs with the
