@@ -16,6 +16,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := gds
 
