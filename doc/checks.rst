@@ -283,6 +283,82 @@ proves the two equivalent. Both proved on the release 1.2 layouts, and the
 ECO's job failed on a copy of the netlist with one used spare NAND2 made an
 AND2 (runs/idle_eco.rst). ``make signoff`` does not run these targets.
 
+Power by unit
+-------------
+
+``make power-units`` splits the power of a sign-off run into the units of
+the block. It reads the run's ``power/instances.tsv`` and ``report.json``,
+the final netlist that the run signed off, the Liberty files of the slow
+corner and the SRAM adders of ``signoff/rdoq.limits.toml``. By default it
+reads ``build/signoff/full`` and ``build/flow/results/6_final.v``. Give
+``POWER_RUN`` and ``POWER_NETLIST`` for another run, and ``POWER_DIR`` for
+its results:
+
+.. code-block:: sh
+
+   make power-units POWER_RUN=<sign-off folder> POWER_NETLIST=<its final netlist> POWER_DIR=build/power/<name>
+
+The table goes to ``build/power/power_units.tsv`` and, as a list-table
+ready to paste, to ``power_units.rst``, with a row for each lane unit, each
+top-level unit, the SRAM macros, the clock tree, hold buffers, spares, port
+buffers and fill. A total row and the block's power without the SRAMs close
+it. The by-kind figures of ``report.json`` and the count and power of each
+rule are printed beside it and written to the same RST file
+(``power_rules.tsv`` holds the rules). The run takes about 6 s on the full
+layout.
+
+Each instance goes to one row, by the first rule that takes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - row
+     - takes
+   * - fill
+     - fill, tap and decap
+     - ``FILLER*``, ``TAPCELL*`` and ``DECAP*`` cells
+   * - macro
+     - SRAMs
+     - Liberty cells with a memory group
+   * - clock
+     - clock tree
+     - buffers, inverters and clock gates traced back from every register and SRAM clock pin to the clock ports, and unloaded buffers on those nets
+   * - spare, hold
+     - spares, hold buffers
+     - names ``spare_*`` and ``hold*``
+   * - port
+     - port buffers
+     - buffers and inverters on a block input or in series behind one, and series chains into a block output
+   * - name
+     - the unit of the hierarchy
+     - hierarchical names, which every register keeps
+   * - fanout
+     - the unit with most registers
+     - other logic cells, by the first registers that their outputs reach through logic, a tie going to the earlier row
+   * - fanin
+     - the unit with most registers
+     - logic cells whose outputs reach no register (only ports, SRAM inputs or clock gate enables), by the last registers behind their inputs
+   * - ports
+     - ports
+     - connected logic cells with no register on either side
+
+The APB side holds the APB slave, the core registers and the four reset
+synchronizers. The survivor memory is shared by the lanes and has its own
+row. The instance table of sign-off leaves out the fixed SRAM adders
+(``macro_mw`` of the limits, 12.6 mW for the seven macros), so the total
+row is ``power_mw`` less the adders, and the block's own power equals
+``power_mw`` less ``macro_power_mw``.
+
+The script fails when an instance with power is left in no row, when a
+non-fill instance is in only one of the netlist and the instance table,
+when an instance has another cell in each, when a line of either cannot be
+read, and when the sums disagree with ``report.json`` by more than
+0.001 mW. ``make power-units-selftest`` runs it on a small hand-written
+design in ``tests/cases/power/``, which must give ``expected.tsv``, and on
+fifteen damaged copies of it made by ``tests/cases/power/damage.py``, each of
+which must fail with its own message.
+
 Results
 -------
 
