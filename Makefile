@@ -18,6 +18,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/compare.mk
 include scripts/power_window.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := gds
 
@@ -280,7 +281,7 @@ pnr-script:
 	$(PNR) $(SCRIPT)
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := model-selftest cycle-check stages-selftest function place flow-checks check-spares-placed
+CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest function place flow-checks check-spares-placed
 
 .PHONY: ci $(CI_STEPS)
 

@@ -441,3 +441,152 @@ Bad inputs
    * - ``pins_swapped.py``: ``coef_data[0]`` and ``coef_data[1]`` swapped
      - outline and pins
      - ``coef_data[1]`` out of order
+
+Power by unit
+-------------
+
+``make power-units`` splits the power of a sign-off run into the units of
+the block. It reads the run's ``power/instances.tsv`` and ``report.json``,
+the final netlist that the run signed off, the Liberty files of the slow
+corner and the SRAM adders of ``signoff/rdoq.limits.toml``. By default it
+reads ``build/signoff/full`` and ``build/flow/results/6_final.v``. Give
+``POWER_RUN`` and ``POWER_NETLIST`` for another run, and ``POWER_DIR`` for
+its results:
+
+.. code-block:: sh
+
+   make power-units POWER_RUN=<sign-off folder> POWER_NETLIST=<its final netlist> POWER_DIR=build/power/<name>
+
+The table goes to ``build/power/power_units.tsv`` and, as a list-table
+ready to paste, to ``power_units.rst``, with a row for each lane unit, each
+top-level unit, the SRAM macros, the clock tree, hold buffers, spares, port
+buffers and fill. A total row and the block's power without the SRAMs close
+it. The by-kind figures of ``report.json`` and the count and power of each
+rule are printed beside it and written to the same RST file
+(``power_rules.tsv`` holds the rules). The run takes about 6 s on the full
+layout.
+
+Each instance goes to one row, by the first rule that takes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - row
+     - takes
+   * - fill
+     - fill, tap and decap
+     - ``FILLER*``, ``TAPCELL*`` and ``DECAP*`` cells
+   * - macro
+     - SRAMs
+     - Liberty cells with a memory group
+   * - clock
+     - clock tree
+     - buffers, inverters and clock gates traced back from every register and SRAM clock pin to the clock ports, and unloaded buffers on those nets
+   * - spare, hold
+     - spares, hold buffers
+     - names ``spare_*`` and ``hold*``
+   * - port
+     - port buffers
+     - buffers and inverters on a block input or in series behind one, and series chains into a block output
+   * - name
+     - the unit of the hierarchy
+     - hierarchical names, which every register keeps
+   * - fanout
+     - the unit with most registers
+     - other logic cells, by the first registers that their outputs reach through logic, a tie going to the earlier row
+   * - fanin
+     - the unit with most registers
+     - logic cells whose outputs reach no register (only ports, SRAM inputs or clock gate enables), by the last registers behind their inputs
+   * - ports
+     - ports
+     - connected logic cells with no register on either side
+
+The APB side holds the APB slave, the core registers and the four reset
+synchronizers. The survivor memory is shared by the lanes and has its own
+row. The instance table of sign-off leaves out the fixed SRAM adders
+(``macro_mw`` of the limits, 12.6 mW for the seven macros), so the total
+row is ``power_mw`` less the adders, and the block's own power equals
+``power_mw`` less ``macro_power_mw``.
+
+The script fails when an instance with power is left in no row, when a
+non-fill instance is in only one of the netlist and the instance table,
+when an instance has another cell in each, when a line of either cannot be
+read, and when the sums disagree with ``report.json`` by more than
+0.001 mW. ``make power-units-selftest`` runs it on a small hand-written
+design in ``tests/cases/power/``, which must give ``expected.tsv``, and on
+fifteen damaged copies of it made by ``tests/cases/power/damage.py``, each of
+which must fail with its own message.
+
+Results
+-------
+
+The checks ran in ``make signoff`` on layout-9 (record run, runs record
+Sign-off and release 1.0 of layout-9) and on layout-11 (record run of
+release 1.1, runs/layout11.rst), on the final netlist and DEF, with the
+slow corner's parasitics that sign-off extracted. Times are layout-11's
+and include the cell models and the simulation build where a check makes
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - layout-9
+     - layout-11
+     - run time
+   * - scan shift
+     - pass: 7 chains of 2,192 flops on ``clk`` and one of 86 on ``pclk``, 15,430 in all
+     - pass: 7 chains of 2,219 flops on ``clk`` and one of 89 on ``pclk``, 15,622 in all, the 192 spare flops included
+     - 6.5 min
+   * - known outputs after reset
+     - pass (RTL) in all three runs
+     - pass (RTL) in all three runs
+     - 2 s
+   * - SLVT share
+     - pass: 3,822 of 69,994 cells, 5.46%
+     - pass: 3,092 of 71,103 cells, 4.35%
+     - 20 s
+   * - trellis loop
+     - pass: 878 registers, 10,945 pairs, worst slack 57.9 ps (lane 1, ``path_metric_1[0]`` to ``path_metric_0[16]``), none under an exception
+     - pass: 878 registers, 10,945 pairs, worst slack 41.9 ps (lane 1, ``path_metric_0[0]`` to ``path_metric_0[17]``), none under an exception
+     - 6.4 min
+   * - outline and pins
+     - pass: die 331.34 x 165.78 um, 54.5% of the core, 228 south and 102 north pins in order, 8 chains
+     - pass: the same die, 228 south pins and 8 north pin groups in order
+     - 11 s
+   * - spare cells
+     - (no spares)
+     - pass: 64 groups, 1,216 cells, every register within 29.6 um of a spare of each kind
+     - 14 s
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check
+     - fault reported
+   * - ``scan_cut.py``: one flop's ``SI`` tied to 0
+     - scan shift
+     - the chain breaks at that flop, and the flops before it lie on no chain
+   * - ``scan_enable_low.py``: one flop's ``SE`` tied to 0
+     - scan shift
+     - the chain's output follows no delay of its input
+   * - ``reset_dropped.patch``: the APB slave's reset of ``apb_pslverr`` removed
+     - known outputs
+     - ``apb_pslverr`` unknown after reset in every run
+   * - ``slvt_over.py``: every second LVT cell made SLVT
+     - SLVT share
+     - 52.6%, over the limit
+   * - ``loop_period_500ps.tcl``: ``clk`` at 500 ps
+     - trellis loop
+     - pairs without positive slack
+   * - ``loop_multicycle.tcl``: two-cycle setup into one path metric register
+     - trellis loop
+     - pairs under an exception
+   * - ``pins_swapped.py``: ``coef_data[0]`` and ``coef_data[1]`` swapped
+     - outline and pins
+     - ``coef_data[1]`` out of order
