@@ -87,15 +87,17 @@ proc driver_of {net} {
 
 proc by_name {a b} { string compare [$a getName] [$b getName] }
 
+# Register banks inside the lanes have clock gates of their own, below the
+# lane gate, so the lane gates are found by name.
 set clock_gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^g_lane\\?\[[0-9]+\\?\]\.u_clock_gate\.u_cell$} [$inst getName]]} {
         lappend clock_gates $inst
     }
 }
 set clock_gates [lsort -command by_name $clock_gates]
 if {[llength $clock_gates] != 2} {
-    flow::fail "expected one clock gate a lane, found [llength $clock_gates]"
+    flow::fail "expected one lane clock gate a lane, found [llength $clock_gates]"
 }
 
 proc lane_of {macro clock_gates} {
