@@ -63,20 +63,19 @@ SCAN_TAIL_BUFFER := BUFx2_ASAP7_75t_L
 ASYNC_INPUTS := rst_n presetn
 
 # spare cells
-# Groups on a grid over the standard-cell area, for metal-only changes after
+# Groups over the standard-cell area, for metal-only changes after
 # tape-out. Each entry is a kind, its master and its count in a group.
 SPARE_CELLS := inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 2 nand2 NAND2x1_ASAP7_75t_L 2 \
                nor2 NOR2x1_ASAP7_75t_L 2 aoi21 AOI21x1_ASAP7_75t_L 1 oai21 OAI21x1_ASAP7_75t_L 1 \
                aoi22 AOI22x1_ASAP7_75t_L 1 xor2 XOR2x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 \
                tiehi TIEHIx1_ASAP7_75t_L 1 tielo TIELOx1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 3
 SPARE_TIE := TIELOx1_ASAP7_75t_L
-# The pitch and origin come from scripts/spare_grid.py (make spare-grid) on
-# the placed layout: of the grids of 40 to 70 groups that put at least two
-# points in every unit's register region, this one keeps every register
-# nearest to a group. It puts a column in both channels between each lane's
-# cost SRAMs.
-SPARE_PITCH := 21.6 24.3
-SPARE_ORIGIN := 22.14 12.96
+# Each unit's register region gets SPARE_UNIT_GROUPS groups, whose centres
+# lie SPARE_MARGIN inside it, and every cell of about SPARE_PITCH that holds
+# no group gets one (scripts/spare_sites.py).
+SPARE_PITCH := 25.2 27
+SPARE_UNIT_GROUPS := 2
+SPARE_MARGIN := 1.08
 SPARE_REACH_X := 4
 SPARE_REACH_Y := 1.5
 

@@ -17,39 +17,34 @@ foreach {kind master_name count} [flow::env SPARE_CELLS] {
 set tie_master [$db findMaster [flow::env SPARE_TIE]]
 if {$tie_master eq "NULL"} { flow::fail "no tie master [flow::env SPARE_TIE]" }
 
-# lay out the grid
-# A point is kept when its group, with room for legalization, clears every
-# macro and its halo.
-lassign [flow::env SPARE_PITCH] pitch_x pitch_y
-set pitch_x [expr {round($pitch_x * $dbu)}]
-set pitch_y [expr {round($pitch_y * $dbu)}]
-set reach_x [expr {round([flow::env SPARE_REACH_X] * $dbu)}]
-set reach_y [expr {round([flow::env SPARE_REACH_Y] * $dbu)}]
-set halo [expr {round([flow::env MACRO_HALO] * $dbu)}]
-set core [$block getCoreArea]
-lassign [flow::env SPARE_ORIGIN] origin_x origin_y
-set origin_x [expr {[$core xMin] + round($origin_x * $dbu)}]
-set origin_y [expr {[$core yMin] + round($origin_y * $dbu)}]
-set points {}
-for {set y $origin_y} {$y + $reach_y <= [$core yMax]} {incr y $pitch_y} {
-    for {set x $origin_x} {$x + $reach_x <= [$core xMax]} {incr x $pitch_x} {
-        set clear [expr {$x - $reach_x >= [$core xMin] && $y - $reach_y >= [$core yMin]}]
-        foreach macro [flow::macros] {
-            set box [$macro getBBox]
-            if {$x + $reach_x > [$box xMin] - $halo && $x - $reach_x < [$box xMax] + $halo
-                && $y + $reach_y > [$box yMin] - $halo && $y - $reach_y < [$box yMax] + $halo} {
-                set clear 0
-            }
-        }
-        if {$clear} { lappend points [list $x $y] }
-    }
+# take the sites from the placed layout
+# The sites come from the placed DEF, which holds the same placement as the
+# database, so that the spare check can compute them again.
+set sites_file [flow::result 3_spares.sites]
+set command [list python3 scripts/spare_sites.py --def [flow::result 3_place.def] \
+    --lef {*}[flow::env SC_LEF] {*}[flow::env MACRO_LEF] --pitch [flow::env SPARE_PITCH] \
+    --reach "[flow::env SPARE_REACH_X] [flow::env SPARE_REACH_Y]" --halo [flow::env MACRO_HALO] \
+    --unit-groups [flow::env SPARE_UNIT_GROUPS] --margin [flow::env SPARE_MARGIN] --out $sites_file]
+if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+    flow::fail "spare sites: $message"
 }
-puts "spares: [llength $points] grid points clear of the macros at a pitch of [flow::env SPARE_PITCH] um"
+set points {}
+set stream [open $sites_file]
+foreach line [split [string trim [read $stream]] "\n"] {
+    lassign $line name x y origin
+    lappend points [list $x $y $origin]
+}
+close $stream
+puts "spares: [llength $points] sites from $sites_file"
 
 # choose each group's clock
 # A group's flops take the ungated clock of the domain with the most scan
-# flops in its grid cell, and the scan enable of its nearest scan flop. The
-# domain without a group gets the group nearest its flops' centre.
+# flops within a pitch around the site, and the scan enable of its nearest
+# scan flop. The domain without a group gets the group nearest its flops'
+# centre.
+lassign [flow::env SPARE_PITCH] pitch_x pitch_y
+set pitch_x [expr {round($pitch_x * $dbu)}]
+set pitch_y [expr {round($pitch_y * $dbu)}]
 set scan_flops {}
 dict for {clock flops} [flow::scan_domains] {
     foreach inst $flops { lappend scan_flops [list $inst $clock {*}[$inst getLocation]] }
@@ -158,8 +153,8 @@ foreach point $points {
         }
     }
     lappend created {*}$members
-    puts [format "spares: %s at (%.2f, %.2f) um, %d cells, flops on %s" $name \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $members] $clock]
+    puts [format "spares: %s at (%.2f, %.2f) um, %d cells, flops on %s, site for %s" $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $members] $clock [lindex $point 2]]
     incr group
 }
 

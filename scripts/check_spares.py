@@ -219,7 +219,7 @@ def read_def(path, spares_only=False):
     return layout
 
 
-# mix and grid settings
+# mix settings
 def parse_mix(words):
     if len(words) % 3:
         raise SystemExit("check_spares: SPARE_CELLS must hold triplets of kind, master and count")
@@ -304,32 +304,6 @@ def macro_boxes(layout, masters):
     return macros
 
 
-def grid_points(layout, masters, site_height, pitch, origin, reach, halo):
-    """Return the grid points, in DEF units, whose group clears the core's edge and every macro's halo."""
-    dbu = layout.dbu
-    low_x = min(row[0] for row in layout.rows)
-    low_y = min(row[1] for row in layout.rows)
-    high_x = max(row[0] + row[2] * row[3] for row in layout.rows)
-    row_height = round(site_height * dbu) if site_height else 0
-    high_y = max(row[1] for row in layout.rows) + row_height
-    macros = macro_boxes(layout, masters)
-    step_x, step_y = round(pitch[0] * dbu), round(pitch[1] * dbu)
-    span_x, span_y = round(reach[0] * dbu), round(reach[1] * dbu)
-    halo = round(halo * dbu)
-    points = []
-    y = low_y + round(origin[1] * dbu)
-    while y + span_y <= high_y:
-        x = low_x + round(origin[0] * dbu)
-        while x + span_x <= high_x:
-            if x - span_x >= low_x and y - span_y >= low_y and not any(
-                    x + span_x > box[0] - halo and x - span_x < box[2] + halo
-                    and y + span_y > box[1] - halo and y - span_y < box[3] + halo for box in macros):
-                points.append((x, y))
-            x += step_x
-        y += step_y
-    return points
-
-
 def unit_registers(layout, masters):
     """Return the centres of each unit's registers, spares left out, and a count of the others by prefix."""
     dbu = layout.dbu
@@ -350,6 +324,51 @@ def unit_registers(layout, masters):
     return registers, others
 
 
+def judge_units(registers, centres, places, dbu, least):
+    """Count the groups in each unit's register region and measure the reach to each kind.
+
+    Return the table rows and the faults: a unit without registers, or with
+    fewer than the least number of group centres inside the bounding box of
+    its registers."""
+    rows = []
+    problems = []
+    worst = {kind: 0.0 for kind in places}
+    for unit in UNITS:
+        points = numpy.array(registers[unit])
+        if len(points) == 0:
+            problems.append(f"{unit} has no registers")
+            rows.append((unit, 0, 0, ["-"] * len(places)))
+            continue
+        low_corner, high_corner = points.min(axis=0), points.max(axis=0)
+        inside = int(numpy.sum(numpy.all((centres >= low_corner) & (centres <= high_corner), axis=1))) \
+            if len(centres) else 0
+        if inside < least:
+            problems.append(f"{unit} has {inside} spare groups inside the bounding box of its "
+                            f"{len(points)} registers, fewer than {least}")
+        reach = []
+        for kind, spots in places.items():
+            spares = numpy.array(spots)
+            if len(spares) == 0:
+                problems.append(f"no spare of kind {kind} in the layout")
+                reach.append("-")
+                continue
+            distance = (numpy.abs(points[:, None, 0] - spares[None, :, 0])
+                        + numpy.abs(points[:, None, 1] - spares[None, :, 1])).min(axis=1).max() / dbu
+            worst[kind] = max(worst[kind], distance)
+            reach.append(f"{distance:.1f}")
+        rows.append((unit, len(points), inside, reach))
+    rows.append(("worst", sum(row[1] for row in rows), min(row[2] for row in rows),
+                 [f"{worst[kind]:.1f}" for kind in places]))
+    return rows, problems
+
+
+def macro_faults(boxes, macros, halo):
+    """Return a fault for each group whose box reaches a macro or its halo."""
+    return [f"spare_{group} reaches a macro or its halo" for group, box in sorted(boxes.items())
+            if any(box[2] > macro[0] - halo and box[0] < macro[2] + halo
+                   and box[3] > macro[1] - halo and box[1] < macro[3] + halo for macro in macros)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cell groups of a layout.")
     parser.add_argument("--def", dest="layout", required=True)
@@ -357,10 +376,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", required=True, help="SPARE_CELLS")
     parser.add_argument("--tie", required=True, help="SPARE_TIE")
+    parser.add_argument("--placed", required=True, help="placed DEF that the spare stage read")
     parser.add_argument("--pitch", required=True, help="SPARE_PITCH")
-    parser.add_argument("--origin", required=True, help="SPARE_ORIGIN")
-    parser.add_argument("--reach", default="0 0", help="SPARE_REACH_X and SPARE_REACH_Y")
-    parser.add_argument("--halo", type=float, default=0.0, help="MACRO_HALO")
+    parser.add_argument("--reach", required=True, help="SPARE_REACH_X and SPARE_REACH_Y")
+    parser.add_argument("--halo", type=float, required=True, help="MACRO_HALO")
+    parser.add_argument("--unit-groups", type=int, required=True, help="SPARE_UNIT_GROUPS")
+    parser.add_argument("--margin", type=float, required=True, help="SPARE_MARGIN")
     parser.add_argument("--stage", choices=("placed", "final"), default="final")
     parser.add_argument("--damage", choices=DAMAGES)
     parser.add_argument("--report", required=True)
@@ -380,9 +401,7 @@ def main():
 
     # read the settings and views
     mix = parse_mix(args.cells.split())
-    pitch_x, pitch_y = map(float, args.pitch.split())
     reach_x, reach_y = map(float, args.reach.split())
-    origin_x, origin_y = map(float, args.origin.split())
     masters, site_height = read_lef(args.lef)
     for kind, master, count in mix + [("tie", args.tie, 1)]:
         if master not in masters:
@@ -395,6 +414,7 @@ def main():
     try:
         layout = read_def(args.layout)
         reference = read_def(args.reference, spares_only=True) if args.reference else None
+        placed = read_def(args.placed)
     except OSError as error:
         fail(f"cannot read {error.filename}: {error.strerror}")
         return finish(args, [], started)
@@ -535,16 +555,23 @@ def main():
         fail(f"{total} spare cells in {len(groups)} groups, the mix gives {per_group} a group")
     progress(f"counts checked against a mix of {per_group} cells a group")
 
-    # check the grid
-    points = grid_points(layout, masters, site_height, (pitch_x, pitch_y), (origin_x, origin_y),
-                         (reach_x, reach_y), args.halo)
+    # check the sites of the rule
+    # The sites are computed again from the placed layout that the spare
+    # stage read, so a group that is missing, extra or off its site is found.
+    import spare_sites
+    settings = spare_sites.Settings(args.pitch, args.reach, args.halo, args.unit_groups, args.margin)
+    try:
+        points, origins = spare_sites.place_sites(placed, masters, site_height, settings, progress)
+    except spare_sites.RuleError as error:
+        fail(f"the rule gives no sites on {args.placed}: {error}")
+        points, origins = [], []
     macros = macro_boxes(layout, masters)
     halo = round(args.halo * dbu)
     span_x, span_y = round(reach_x * dbu), round(reach_y * dbu)
-    progress(f"{len(points)} grid points clear of {len(macros)} macros at a pitch of {pitch_x} by {pitch_y} um")
+    progress(f"{len(points)} sites from the rule on {args.placed}, {len(macros)} macros")
     for index, point in enumerate(points):
         if f"{index:02d}" not in groups:
-            fail(f"spare_{index:02d} is missing at grid point ({point[0] / dbu:.2f}, {point[1] / dbu:.2f}) um")
+            fail(f"spare_{index:02d} is missing at its site ({point[0] / dbu:.2f}, {point[1] / dbu:.2f}) um")
     boxes = {}
     for group, members in groups.items():
         box = [None] * 4
@@ -558,16 +585,15 @@ def main():
         boxes[group] = box
         number = int(group)
         if number >= len(points):
-            fail(f"spare_{group} has no grid point ({len(points)} points)")
+            fail(f"spare_{group} has no site ({len(points)} sites)")
             continue
         point_x, point_y = points[number]
         off_x = max(box[0] - point_x, point_x - box[2], 0)
         off_y = max(box[1] - point_y, point_y - box[3], 0)
         if off_x > span_x or off_y > span_y:
-            fail(f"spare_{group} lies {off_x / dbu:.2f}, {off_y / dbu:.2f} um off its grid point")
-        for macro in macros:
-            if box[2] > macro[0] - halo and box[0] < macro[2] + halo and box[3] > macro[1] - halo and box[1] < macro[3] + halo:
-                fail(f"spare_{group} reaches a macro or its halo")
+            fail(f"spare_{group} lies {off_x / dbu:.2f}, {off_y / dbu:.2f} um off its site")
+    for message in macro_faults(boxes, macros, halo):
+        fail(message)
 
     # check placement status and the reference
     for members in groups.values():
@@ -681,11 +707,12 @@ def main():
 
     # sum up each group
     report.append("")
-    report.append(f"{'group':<10} {'x um':>8} {'y um':>8} {'cells':>6}  flop clock")
+    report.append(f"{'group':<10} {'x um':>8} {'y um':>8} {'cells':>6}  {'flop clock':<10}  site for")
     for group in sorted(groups):
         box = boxes[group]
+        origin = origins[int(group)] if int(group) < len(points) else "-"
         report.append(f"spare_{group:<4} {(box[0] + box[2]) / 2 / dbu:8.2f} {(box[1] + box[3]) / 2 / dbu:8.2f} "
-                      f"{len(groups[group]):6d}  {' '.join(sorted(domains.get(group, ()))) or '-'}")
+                      f"{len(groups[group]):6d}  {' '.join(sorted(domains.get(group, ()))) or '-':<10}  {origin}")
 
     # measure the reach of each unit
     kinds = [kind for kind, _, _ in mix]
@@ -698,32 +725,9 @@ def main():
     registers, others = unit_registers(layout, masters)
     centres = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2] for box in boxes.values()] or
                           numpy.zeros((0, 2)))
-    table = []
-    worst = {kind: 0.0 for kind in kinds}
-    for unit in UNITS:
-        points = numpy.array(registers[unit])
-        if len(points) == 0:
-            fail(f"{unit} has no registers")
-            table.append((unit, 0, 0, ["-"] * len(kinds)))
-            continue
-        low_corner, high_corner = points.min(axis=0), points.max(axis=0)
-        inside = int(numpy.sum(numpy.all((centres >= low_corner) & (centres <= high_corner), axis=1)))
-        if inside == 0:
-            fail(f"{unit} has no spare group inside the bounding box of its {len(points)} registers")
-        reach = []
-        for kind in kinds:
-            spares = numpy.array(places[kind])
-            if len(spares) == 0:
-                fail(f"no spare of kind {kind} in the layout")
-                reach.append("-")
-                continue
-            distance = (numpy.abs(points[:, None, 0] - spares[None, :, 0])
-                        + numpy.abs(points[:, None, 1] - spares[None, :, 1])).min(axis=1).max() / dbu
-            worst[kind] = max(worst[kind], distance)
-            reach.append(f"{distance:.1f}")
-        table.append((unit, len(points), inside, reach))
-    table.append(("worst", sum(row[1] for row in table), min(row[2] for row in table),
-                  [f"{worst[kind]:.1f}" for kind in kinds]))
+    table, problems = judge_units(registers, centres, places, dbu, args.unit_groups)
+    for message in problems:
+        fail(message)
 
     # print the table
     width = max(len(row[0]) for row in table)

@@ -23,7 +23,7 @@ CHECK_LOGS := $(CHECKS_DIR)/logs
 
 CHECKS := check-scan check-reset check-slvt check-loop check-outline check-spares
 
-.PHONY: checks signoff checks-selftest cell-models $(CHECKS) check-spares-placed spares-selftest spare-grid
+.PHONY: checks signoff checks-selftest cell-models $(CHECKS) check-spares-placed spares-selftest spares-rule-selftest
 
 # cell models from the slow corner's Liberty
 cell-models:
@@ -70,8 +70,11 @@ check-outline:
 # The final layout is held to the spare stage's own result, so that a spare
 # that a later stage removed, resized or moved is caught.
 SPARE_REFERENCE ?= $(CHECK_RESULTS)/3_spares.def
+SPARE_PLACED ?= $(CHECK_RESULTS)/3_place.def
+spare_rule = --pitch "$(SPARE_PITCH)" --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO) \
+    --unit-groups $(SPARE_UNIT_GROUPS) --margin $(SPARE_MARGIN)
 check_spares = python3 scripts/check_spares.py --lef $(SC_LEF) $(MACRO_LEF) --cells "$(SPARE_CELLS)" \
-    --tie $(SPARE_TIE) --pitch "$(SPARE_PITCH)" --origin "$(SPARE_ORIGIN)" --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO)
+    --tie $(SPARE_TIE) --placed $(SPARE_PLACED) $(spare_rule)
 
 check-spares:
 	@mkdir -p $(CHECK_LOGS)
@@ -84,12 +87,14 @@ check-spares-placed: spares
 	$(check_spares) --def $(SPARE_REFERENCE) --stage placed \
 	    --report $(CHECKS_DIR)/spares_placed.rpt 2>&1 | tee $(CHECK_LOGS)/spares_placed.log
 
-# rank spare grids on the placed layout (not a check; it chose SPARE_PITCH and
-# SPARE_ORIGIN, and its output is kept in the run record)
-SPARE_GRID_PITCHES ?= 27x18.9 24x21.6 21.6x24.3 30x17.01 18.9x27
-spare-grid:
-	python3 scripts/spare_grid.py --def $(RESULTS_DIR)/3_place.def --lef $(SC_LEF) $(MACRO_LEF) \
-	    --pitches $(SPARE_GRID_PITCHES) --reach "$(SPARE_REACH_X) $(SPARE_REACH_Y)" --halo $(MACRO_HALO)
+# the spare rule on moved placements
+# The rule runs on the placed layout moved in several ways, and each result
+# is judged as the spare check judges groups. Release 1.1's grid, shifted by
+# 0.54 um, must fail.
+spares-rule-selftest:
+	@mkdir -p $(CHECK_LOGS)
+	python3 scripts/spare_rule_test.py --def $(SPARE_PLACED) --lef $(SC_LEF) $(MACRO_LEF) --cells "$(SPARE_CELLS)" \
+	    --tie $(SPARE_TIE) $(spare_rule) --report $(CHECKS_DIR)/spare_rule.rpt 2>&1 | tee $(CHECK_LOGS)/spare_rule.log
 
 # every check, each run even when another fails
 checks:
