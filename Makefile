@@ -279,7 +279,7 @@ pnr-script:
 	$(PNR) $(SCRIPT)
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := model-selftest cycle-check stages-selftest function place flow-checks check-spares-placed
+CI_STEPS := model-selftest cycle-check stages-selftest function place flow-checks check-spares-placed spares-rule-selftest
 
 .PHONY: ci $(CI_STEPS)
 

@@ -21,7 +21,7 @@ STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAR
 SPARE_NAME = re.compile(r"spare_(\d+)_(?:(tie)|(.+)_(\d+))$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 STATUSES = {"PLACED", "FIXED", "COVER", "FIRM", "UNPLACED"}
-PLACEMENT_DAMAGE = ("removed", "resized", "moved", "kind_missing")
+PLACEMENT_DAMAGE = ("removed", "resized", "moved", "group_moved", "kind_missing")
 DAMAGES = PLACEMENT_DAMAGE + ("untied", "output_loaded", "clock_open")
 
 faults = []
@@ -260,6 +260,11 @@ def damage(layout, name, masters, mix):
     elif name == "moved":
         victim = f"{group}_{kind}_0"
         layout.components[victim][2] += round(1.08 * layout.dbu)
+    elif name == "group_moved":
+        victim = f"{group}_*"
+        for member in layout.components:
+            if member.startswith(group + "_"):
+                layout.components[member][2] += round(10.8 * layout.dbu)
     elif name == "kind_missing":
         missing = gates[-1][0]
         victim = f"{group}_{missing}_*"

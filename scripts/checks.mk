@@ -91,7 +91,7 @@ check-spares-placed: spares
 # The rule runs on the placed layout moved in several ways, and each result
 # is judged as the spare check judges groups. Release 1.1's grid, shifted by
 # 0.54 um, must fail.
-spares-rule-selftest:
+spares-rule-selftest: place
 	@mkdir -p $(CHECK_LOGS)
 	python3 scripts/spare_rule_test.py --def $(SPARE_PLACED) --lef $(SC_LEF) $(MACRO_LEF) --cells "$(SPARE_CELLS)" \
 	    --tie $(SPARE_TIE) $(spare_rule) --report $(CHECKS_DIR)/spare_rule.rpt 2>&1 | tee $(CHECK_LOGS)/spare_rule.log
@@ -199,6 +199,7 @@ spares-selftest:
 	expect removed "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ is missing against the reference"; \
 	expect resized "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ is [A-Za-z0-9_]+, the reference has "; \
 	expect moved "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ is at .*, the reference has "; \
+	expect group_moved "^FAIL spare_[0-9]+ lies [0-9.]+, [0-9.]+ um off its site"; \
 	expect kind_missing "^FAIL spare_[0-9]+ holds 0 of kind "; \
 	expect untied "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ is on .*, not spare_[0-9]+_low"; \
 	expect output_loaded "^FAIL spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z0-9]+ drives [1-9][0-9]* loads"; \
