@@ -189,15 +189,20 @@ that script does not hold:
 Spare cells
 -----------
 
-The spare stage places groups of spare cells on a grid over the standard
-cell area for metal-only changes after tape-out. ``check-spares`` runs
+The spare stage places groups of spare cells over the standard cell area
+for metal-only changes after tape-out, at sites that a rule takes from the
+placed layout (specification, section Spare cells). ``check-spares`` runs
 ``scripts/check_spares.py`` on the final DEF and holds it to the spare
 stage's own result (``3_spares.def`` in the same results folder), so that
-a spare that a later stage removed, resized or moved is found. The mix, the
-tie cell, the pitch, the reach and the macro halo come from
-``flow/config.mk`` (``SPARE_CELLS``, ``SPARE_TIE``, ``SPARE_PITCH``,
-``SPARE_REACH_X``, ``SPARE_REACH_Y``, ``MACRO_HALO``), and the pin
-directions from the kit's LEF. The final DEF is read in about 10 s.
+a spare that a later stage removed, resized or moved is found. It also
+reads the placed DEF that the spare stage started from (``3_place.def``,
+or ``SPARE_PLACED``) and computes the rule's sites again from it with the
+stage's own code (``scripts/spare_sites.py``). The mix, the tie cell, the
+rule's settings and the macro halo come from ``flow/config.mk``
+(``SPARE_CELLS``, ``SPARE_TIE``, ``SPARE_PITCH``, ``SPARE_UNIT_GROUPS``,
+``SPARE_MARGIN``, ``SPARE_REACH_X``, ``SPARE_REACH_Y``, ``MACRO_HALO``),
+and the pin directions from the kit's LEF. The final DEF is read in about
+10 s.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +210,7 @@ directions from the kit's LEF. The final DEF is read in about 10 s.
    * - item
      - rule
    * - groups
-     - one group ``spare_NN`` at every grid point that clears the macros, within the reach of its point and clear of every macro's halo
+     - one group ``spare_NN`` at each site that the rule gives on the placed DEF and no other, within the reach of its site and clear of every macro's halo
    * - mix
      - in each group, exactly the count of each kind with its master, plus the tie cell ``spare_NN_tie``
    * - reference
@@ -221,7 +226,7 @@ directions from the kit's LEF. The final DEF is read in about 10 s.
    * - chains
      - ``SI`` driven by a scan flop's ``QN`` or the ``scan_in`` path, and ``QN`` loading only scan inputs or the path of buffers to a ``scan_out`` port
    * - units
-     - at least one group, counted by the centre of its bounding box, inside the bounding box of each unit's registers
+     - at least ``SPARE_UNIT_GROUPS`` groups (two), counted by the centre of their bounding boxes, inside the bounding box of each unit's registers
 
 The registers are the scan flops (``SDFH*``) other than the spares, and
 each is given to its unit by its instance name. The seven units of each lane
@@ -240,13 +245,26 @@ with ``CHECK_RESULTS`` or another file with ``SPARE_REFERENCE``.
 
 ``make spares-selftest`` damages the final layout in memory, one fault at a
 time, in the middle group: a spare removed, a spare given another master, a
-spare moved by 1.08 um, every cell of one kind removed, an input moved to a
+spare moved by 1.08 um, a whole group moved 10.8 um off its site, every cell of one kind removed, an input moved to a
 functional net, an output given a functional load, and a flop's ``CLK``
 disconnected. Each run must fail with the line that names its fault, and
 the target prints the fault that was applied and the line that caught it.
 Faults that the layout already has do not count for the self-test. A
 last case gives the check a list of used spares that names a spare still
 on its tie net and a name that is no spare, and both must fail.
+
+``make spares-rule-selftest`` shows that the rule, not the one placement,
+meets the check. It runs the rule on the placed DEF as placed, with every
+standard cell moved 0.54 and 1.08 um east, west, north and south, mirrored
+east to west about the core's centre, and scattered by up to 2.16 um in x
+and y (two seeds), with the macros left where they are. Each set of sites
+is laid out as the spare stage lays out a group and judged with the check's
+own rules for the units' regions and the macros, and every case must pass.
+Release 1.1's grid (21.6 x 24.3 um from 22.14 x 12.96 um) is judged on the
+same placements and must fail on at least one of them, or the test fails
+because its cases could not tell a bad rule. The target also counts the
+origins of that grid, on a 2.16 um step, that fail on the placement as
+placed. It takes about 25 s and writes ``build/checks/spare_rule.rpt``.
 
 An ECO that takes spares into use gives the check its list of them (one
 name and reason a line) in ``SPARES_USED``. Each listed spare must then be

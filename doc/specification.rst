@@ -484,23 +484,56 @@ Spare cells
 
 The base layers carry spare cells, so that a change of a few registers and
 a few tens of gates can later be made in the metal layers alone. They stand
-in groups on a grid of 21.6 x 24.3 um (400 sites by 90 rows), which starts
-22.14 um right of and 12.96 um above the core's lower-left corner. A grid
-point is dropped where its group, with 4 um of room on either side and
-1.5 um above and below, would leave the core or reach a macro or its halo.
-This leaves 64 groups: 40 in the south band, 16 in the centre gap between
-the macros and 4 in each of the two channels between a lane's cost SRAMs.
-The grid was chosen by ``make spare-grid`` on the placed layout: of the
-grids of five pitches of about 510 um2 a group and every origin on a
-0.54 um step, those with 40 to 70 groups and at least two groups inside
-the bounding box of every unit's registers, this one keeps the largest
-distance from a register to a group smallest, about 27 um (29.6 um to the
-farthest kind on the final layout). That is a few gate delays of wire at
-the slow corner, and the spares come to about 1.7% of the placed cells.
-This grid puts a column in each 24 um channel between a lane's cost
-SRAMs, where the branch metric's wide registers sit; the first grid,
-27 x 18.9 um, had none there and left those registers up to 85 um from a
-spare. Each group holds the cells below, 18
+in groups of about 4.7 x 0.54 um, and the spare stage places them by a rule
+that it applies to the placed layout, so that the groups follow the
+placement wherever it puts the units. A site is the point at the middle of
+a group's lower edge. It is free when a box of 8 x 3 um around it
+(``SPARE_REACH_X`` and ``SPARE_REACH_Y`` on either side) lies inside the
+core, clear of every macro's halo and of every other group's box. Sites are
+tried every 0.54 um across and every row up.
+
+The rule has two steps:
+
+#. Each of the 20 units has a register region, the bounding box of its
+   registers' centres, as the spare check takes it. Taken from the
+   smallest region to the largest, each region gets groups until it holds
+   two (``SPARE_UNIT_GROUPS``) whose centres lie at least 1.08 um
+   (``SPARE_MARGIN``) inside it. Groups already placed for a smaller region
+   count. The registers of the unit are split in two halves along the
+   longer side of the region. A new group goes to the free site, with its
+   centre in the shrunk region, nearest the median of one half: the
+   western or southern half when the region holds no group yet, and
+   otherwise the half whose median lies farthest from the groups inside.
+#. The core is divided into 13 x 6 cells of 25.16 x 26.91 um, the whole
+   number of cells nearest to a pitch of 25.2 x 27 um (``SPARE_PITCH``).
+   Every cell that holds no group centre gets one group at the free site
+   nearest its centre, if the cell has a free site.
+
+Every step of the rule reads only the placed layout and the settings, so
+the spare check computes the same sites again from the placed DEF. The
+rule meets the check's requirement of two groups in each unit's region for
+any placement in which every region, shrunk by the margin, still holds a
+free site: the groups are put there by construction, and legalization
+moves a group by at most 0.30 um, well within the margin. If a region
+holds no free site, the spare stage stops and names the unit. The fill
+step depends on the placement only through the cells that the first step
+has already served, so the number of groups stays close to the number of
+cells with room for a group. On the placed layout of revision 2, the rule
+gives 64 groups (16 for the units' regions and 48 to fill), 1,216 cells or
+about 1.7% of the placed cells, as release 1.1 had. With the placement
+moved by 0.54 or 1.08 um in any direction, mirrored, or scattered by up to
+2.16 um, it gives 62 to 64 groups with two or more in every region
+(``make spares-rule-selftest``). The largest distance from a register to
+the nearest group is about 32 um, which is a few gate delays of wire at
+the slow corner.
+
+Release 1.1 placed its groups on a fixed grid of 21.6 x 24.3 um whose
+origin was fitted to one placement. On revision 2's placement that grid
+leaves the core registers without a group when the cells move 1.08 um
+south, and 114 of the 120 origins on a 2.16 um step leave some region
+short of two groups.
+
+Each group holds the cells below, 18
 spares and the tie cell that ties their inputs.
 
 .. list-table::
@@ -561,10 +594,10 @@ of its nearest register. It joins the scan chains when they are stitched
 along the tree, and is marked dont_touch from then on. A register built from
 a spare is therefore scannable without a change to the chains: a change
 rewires D and adds loads to QN, which already drives the next scan input.
-A group's flops take the clock domain with the most registers in its grid
-cell; a domain that wins no cell takes the group nearest the centre of its
-registers. So ``spare_60``, beside the APB slave, takes ``pclk`` and the
-others ``clk``. A new register that
+A group's flops take the clock domain with the most registers within one
+pitch around its site. A domain that wins no group takes the group nearest
+the centre of its registers. On revision 2's placement, ``spare_62``
+beside the APB slave takes ``pclk`` and the others take ``clk``. A new register that
 must follow a lane's clock gate takes the gate's enable in logic, with the
 ``ao22`` as a hold mux.
 
