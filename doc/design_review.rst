@@ -225,7 +225,7 @@ Findings of the release 1.0 review
      - The grid of S6 was fitted to one placement. On revision 2's placement, the same grid with the cells moved 1.08 um south leaves the core registers without a group, and 114 of its 120 origins on a 2.16 um step leave some unit's region with fewer than two groups.
      - medium
      - Groups are placed by a rule computed from the placement: two in each unit's register region at sites taken from its registers, and one in every cell of a 25.2 x 27 um pitch that holds none. The spare check computes the sites again and asks for two groups in every region.
-     - ``make spares-rule-selftest`` (12 moved placements pass, the fixed grid fails); ``make check-spares-placed`` on the spare stage of revision 2 (runs/spare_rule.rst)
+     - ``make spares-rule-selftest`` (the placement as placed and 11 moved copies pass, the fixed grid fails on one); ``make check-spares-placed`` on the spare stage of revision 2 (runs/spare_rule.rst)
 
 Findings on the idle ECO (revision 2)
 -------------------------------------

@@ -12,4 +12,4 @@ layout-9,a0bbadc,final,47.5,0,11.9,0,0,69994,11192,54.5,"SIGNOFF PASS in the rec
 layout-10,a0bbadc,final,40.4,0,10.2,0,0,69923,11229,54.3,"SIGNOFF PARTIAL (equiv, slack, clocks, electrical passed; no whole run); spares 1,083 cells; hold buffers 1,142",layout10.rst
 layout-11,a0bbadc,final,30.4,0,9.9,0,0,71231,11368,54.6,"SIGNOFF PASS in the record run and in the release run (release 1.1), each make signoff from a clean clone; spares 1,216 cells; hold buffers 1,178",layout11.rst
 idle-eco,a0bbadc + eco/idle,final (metal ECO on layout-11),28.3,0,9.8,0,0,71231,11368,54.6,"SIGNOFF PASS rdoq_idle in the record run of make signoff (fresh clone of 2b44b3d) and in the release run (fresh clone of 00253d1, 30 passed with record 20/20, same final DEF); sign-off setup +36.2, hold +27.9 SS / +9.9 FF; 7 spares used, 28 nets rerouted, no base cell changed; flow figures read from the DEF (the base reads the same 28.3 / 9.8 that way)",idle_eco.rst
-spares-rule,c1fe3b3 (revision 2),final,58.4,0,10.1,,0,70486,11309,54.5,"not run; spares 1,216 cells in 64 groups placed by the rule, check-spares passes, the rule holds on 12 moved placements",spare_rule.rst
+spares-rule,c1fe3b3 (revision 2),final,58.4,0,10.1,,0,70486,11309,54.5,"not run; spares 1,216 cells in 64 groups placed by the rule, check-spares passes, the rule holds on the placement and 11 moved copies",spare_rule.rst

@@ -80,14 +80,14 @@ moves a whole group 10.8 um off its site::
    * - largest distance to a spare of each kind
      - 33.7 um (lane 0 traceback)
      - 31.8 um (merger)
-   * - moved placements on which the check's rules hold
+   * - placements of the self-test (as placed and 11 moved) on which the check's rules hold
      - 11 of 12
      - 12 of 12
    * - setup and hold at the spare stage
      - +45.8 ps, +4.4 ps
      - +45.8 ps, +4.4 ps
 
-The rule's self-test ran in 32 s. Every moved placement gives 62 to 64
+The rule's self-test ran in 32 s. Every placement gives 62 to 64
 groups and at least two in every region, and the largest distance from a
 register to a group centre stays between 31.1 and 32.1 um::
 
