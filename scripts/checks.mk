@@ -89,8 +89,8 @@ check-spares-placed: spares
 
 # the spare rule on moved placements
 # The rule runs on the placed layout moved in several ways, and each result
-# is judged as the spare check judges groups. Release 1.1's grid, shifted by
-# 0.54 um, must fail.
+# is judged as the spare check judges groups. Release 1.1's fixed grid must
+# fail on at least one of them, or the cases cannot tell a bad rule.
 spares-rule-selftest: place
 	@mkdir -p $(CHECK_LOGS)
 	python3 scripts/spare_rule_test.py --def $(SPARE_PLACED) --lef $(SC_LEF) $(MACRO_LEF) --cells "$(SPARE_CELLS)" \
