@@ -31,7 +31,7 @@ export DONT_USE_CELLS TIE_CELLS SDC_FILE RTL_FILES THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
 export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
-export SCAN_TAIL_BUFFER SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_ORIGIN SPARE_REACH_X SPARE_REACH_Y
+export SCAN_TAIL_BUFFER SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_UNIT_GROUPS SPARE_MARGIN SPARE_REACH_X SPARE_REACH_Y
 export LAYOUT_THREADS SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW ROUTE_TIME_LIMIT FILL_CELLS
 export FINAL_SOURCE
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -105,10 +105,11 @@ place: floorplan
 
 spares: place
 	@$(call FLOW_STAGE,spares,3_spares) \
-	    --in flow/spares.tcl $(LOAD_INPUTS) $(SLOW_VIEWS) $(RESULTS_DIR)/3_place.odb \
+	    --in flow/spares.tcl scripts/spare_sites.py scripts/check_spares.py $(LOAD_INPUTS) $(SLOW_VIEWS) \
+	        $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def \
 	    --env $(SLOW_VIEW_VARS) $(LOAD_VARS) THREADS MACRO_HALO SPARE_CELLS SPARE_TIE SPARE_PITCH \
-	        SPARE_ORIGIN SPARE_REACH_X SPARE_REACH_Y \
-	    --out $(call stage_results,3_spares) \
+	        SPARE_UNIT_GROUPS SPARE_MARGIN SPARE_REACH_X SPARE_REACH_Y \
+	    --out $(call stage_results,3_spares) $(RESULTS_DIR)/3_spares.sites \
 	    -- $(PNR) flow/spares.tcl
 
 cts: spares
@@ -281,7 +282,8 @@ pnr-script:
 	$(PNR) $(SCRIPT)
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest function place flow-checks check-spares-placed
+CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest power-window-selftest port-compare-selftest \
+    function place flow-checks check-spares-placed spares-rule-selftest
 
 .PHONY: ci $(CI_STEPS)
 
