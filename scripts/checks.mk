@@ -131,6 +131,8 @@ signoff:
 	echo "signoff: reading the views back"; \
 	$(MAKE) --no-print-directory handoff-check $(SIGNOFF_VIEWS) || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory handoff-selftest $(SIGNOFF_VIEWS) || failed="$$failed handoff-selftest"; \
+	echo "signoff: comparing the abstract's pins and the pin order with release 1.2's"; \
+	$(MAKE) --no-print-directory handoff-compare || failed="$$failed handoff-compare"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 

@@ -53,7 +53,7 @@ handoff_manifest = python3 scripts/handoff_manifest.py check $(HANDOFF_MANIFEST_
 
 HANDOFF_CHECKS := lef liberty netlist pins manifest
 
-.PHONY: handoff-manifest handoff-check handoff-selftest handoff-compare handoff-budgets $(addprefix check-handoff-,$(HANDOFF_CHECKS))
+.PHONY: handoff-manifest handoff-check handoff-selftest handoff-compare handoff-reference handoff-budgets $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 
 # each read-back alone
 check-handoff-lef:
@@ -163,14 +163,23 @@ handoff-selftest:
 	echo "handoff-selftest: every damaged view was caught"
 
 # LEF and pin order against an earlier release
-# A metal-only ECO must leave the abstract and the pin order exactly as the
-# release that it changes. HANDOFF_REFERENCE names that release's hand-off
-# folder, and HANDOFF_REFERENCE_LAYOUT the SHA-256 of the final DEF that its
-# manifest must record.
-HANDOFF_REFERENCE ?=
-HANDOFF_REFERENCE_LAYOUT ?=
+# A new layout in the frozen outline must keep the pins and pin order of the
+# release before it, and may change its obstructions. HANDOFF_REFERENCE names
+# a hand-off folder (or the pin reference of one, tests/reference/), and
+# HANDOFF_REFERENCE_LAYOUT the SHA-256 of the final DEF that its manifest
+# must record. A metal-only ECO compares the whole abstract instead
+# (HANDOFF_COMPARE_FLAGS empty).
+HANDOFF_REFERENCE ?= tests/reference/release12
+HANDOFF_REFERENCE_LAYOUT ?= 523f7da5a03f057a3a1d7508199081893bce776cd6254e855305c34da56bbc3d
+HANDOFF_COMPARE_FLAGS ?= --pins-only
 handoff_compare = python3 scripts/handoff_compare.py --lef $(1) --pins $(2) --reference $(HANDOFF_REFERENCE) \
-    $(if $(HANDOFF_REFERENCE_LAYOUT),--reference-layout $(HANDOFF_REFERENCE_LAYOUT))
+    $(if $(HANDOFF_REFERENCE_LAYOUT),--reference-layout $(HANDOFF_REFERENCE_LAYOUT)) $(HANDOFF_COMPARE_FLAGS)
+
+# pin reference of a release, from its hand-off folder
+handoff-reference:
+	@test -n "$(REFERENCE_FROM)" -a -n "$(REFERENCE_RELEASE)" || { echo "handoff-reference: give REFERENCE_FROM, a hand-off folder, and REFERENCE_RELEASE"; exit 1; }
+	python3 scripts/handoff_reference.py --handoff $(REFERENCE_FROM) --out tests/reference/release$(subst .,,$(REFERENCE_RELEASE)) \
+	    --release $(REFERENCE_RELEASE)
 
 handoff-compare:
 	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: give HANDOFF_REFERENCE, the hand-off folder to compare with"; exit 1; }

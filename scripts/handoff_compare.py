@@ -20,14 +20,15 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--reference", required=True, help="hand-off folder of the reference release")
     parser.add_argument("--reference-layout", default="", help="SHA-256 of the final DEF that the reference must come from")
+    parser.add_argument("--pins-only", action="store_true", help="compare the abstract up to its obstructions, comment lines aside")
     args = parser.parse_args()
 
     reference = Path(args.reference)
     faults = check_reference(reference, args.reference_layout)
     if faults:
         report(faults)
-    for path, name in ((Path(args.lef), "rdoq.lef"), (Path(args.pins), "rdoq_pins.txt")):
-        faults += compare(path, reference / name)
+    faults += compare(Path(args.lef), reference / "rdoq.lef", args.pins_only)
+    faults += compare(Path(args.pins), reference / "rdoq_pins.txt")
     report(faults)
     print("handoff_compare: pass")
 
@@ -58,12 +59,31 @@ def check_reference(reference, layout):
     return faults
 
 
-def compare(path, reference_path):
-    print(f"handoff_compare: {path} against {reference_path}")
+def pin_part(lines):
+    """Lines of an abstract ahead of its obstructions, comment lines aside."""
+    kept = []
+    for line in lines:
+        if line.strip().startswith(b"#"):
+            continue
+        if line.rstrip() == b"  OBS":
+            break
+        kept.append(line)
+    return kept
+
+
+def compare(path, reference_path, pins_only=False):
+    print(f"handoff_compare: {path} against {reference_path}{' up to the obstructions' if pins_only else ''}")
     if not path.is_file():
         return [f"{path.name} is missing"]
     lines = path.read_bytes().split(b"\n")
     reference_lines = reference_path.read_bytes().split(b"\n")
+    if pins_only:
+        if b"  OBS" not in [line.rstrip() for line in lines]:
+            return [f"{path.name} has no OBS section to stop at"]
+        lines = pin_part(lines)
+        reference_lines = pin_part(reference_lines)
+        while reference_lines and reference_lines[-1] == b"":
+            reference_lines.pop()
     aside = 0
     for number, (line, reference_line) in enumerate(zip(lines, reference_lines), 1):
         if line == reference_line:
