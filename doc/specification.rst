@@ -432,6 +432,57 @@ enable is high while the lane holds a block (from the cycle the
 distributor assigns it until its last result beat has left the lane),
 while the core domain is in reset, and while the update window is open.
 
+Register banks that load seldom have clock gates of their own, the same
+wrapper with its test enable on ``scan_en``. Each gate's enable is exactly
+the load condition of the registers behind it, so a bank behind a closed
+gate holds its value as it would with a load enable, and the block behaves
+at its ports as without the gates, cycle by cycle. The lane gates stay
+above the bank gates in the lanes, and no gate stands in front of an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - registers behind each gate
+     - enable
+   * - descriptor queue entry
+     - 64 a lane
+     - 48 (one descriptor)
+     - a block's first beat enters the lane with the write pointer at this entry
+   * - result buffer entry
+     - 4 a lane
+     - 97 (one result beat and its last flag)
+     - a result beat is written with the write pointer at this entry
+   * - cost generator lookup stage
+     - 1
+     - 13
+     - the word sequencer converts (state ``CONVERT``)
+   * - cost generator log stage
+     - 1
+     - 13
+     - the lookup stage holds a branch
+   * - cost generator token cost
+     - 12 (one a token)
+     - 10
+     - a word of a new row starts, or a branch cost adds to this token
+   * - cost generator continuation cost
+     - 1
+     - 8
+     - the first node's second branch leaves the log stage
+   * - cost generator previous row
+     - 1
+     - 128
+     - the third word of a context finishes
+
+None of the gated registers has a reset, so a gate that is closed during a
+reset cannot keep a register from its reset value. Every register that
+decides whether a bank is read (the queue's pointers and counts, the result
+buffer's count, the word sequencer) is reset and ungated. In shift,
+``scan_en`` opens every gate, so every flop shifts. The gate latches its
+enable while its clock is low, and the timer checks the enable against the
+gate's clock edge like a register input.
+
 Each reset input passes a two-flop synchronizer into each clock domain.
 The ``clk`` side of the crossing is cleared by the ``clk`` copies of both
 resets and the ``pclk`` side by the ``pclk`` copies. ``coef_ready`` and

@@ -193,6 +193,7 @@ module rdoq
   rdoq_cost_generator u_cost_generator (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .apb_reset(apb_reset_clk),
     .window_start(window_start),
     .word_valid(word_valid),
@@ -260,6 +261,7 @@ module rdoq
     ) u_lane (
       .clk(lane_clk[lane]),
       .rst(rst),
+      .scan_en(scan_en),
       .beat_valid(beat_valid[lane]),
       .beat_words(beat_words),
       .beat_first(beat_first),

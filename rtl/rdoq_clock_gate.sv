@@ -1,4 +1,4 @@
-// Lane clock gate
+// Clock gate
 module rdoq_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -2,6 +2,7 @@
 module rdoq_cost_generator (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         apb_reset,
   input  logic         window_start,
 
@@ -98,6 +99,9 @@ module rdoq_cost_generator (
   logic [9:0]  cost_previous [12];
   logic [7:0]  continuation_current;
   logic [7:0]  continuation_previous;
+  logic        row_start;
+  logic        continuation_clk;
+  logic        previous_clk;
 
   assign clear = rst || apb_reset || window_start;
 
@@ -148,40 +152,89 @@ module rdoq_cost_generator (
   end
 
   // Look up one branch cost a cycle
-  always_ff @(posedge clk) begin
-    if (state == CONVERT) begin
-      lookup_index <= step[0] ? 8'd0 - probability : probability;
-      lookup_node <= {phase, step[2:1]};
-      lookup_branch <= step[0];
-    end
-    if (lookup_valid) begin
-      log_value <= LOG[lookup_index];
-      log_node <= lookup_node;
-      log_branch <= lookup_branch;
-    end
+  // The banks below load only while a word of the table update is
+  // converted, so each has a clock gate of its own with its load condition
+  // as the enable. Shift opens every gate.
+  logic lookup_clk;
+  logic log_clk;
+
+  rdoq_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(state == CONVERT),
+    .test_enable(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_index <= step[0] ? 8'd0 - probability : probability;
+    lookup_node <= {phase, step[2:1]};
+    lookup_branch <= step[0];
+  end
+
+  rdoq_clock_gate u_log_gate (
+    .clk(clk),
+    .enable(lookup_valid),
+    .test_enable(scan_en),
+    .gated_clk(log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    log_value <= LOG[lookup_index];
+    log_node <= lookup_node;
+    log_branch <= lookup_branch;
   end
 
   assign tokens = branch_tokens(log_node, log_branch);
 
   // Add each branch cost to the tokens below it
-  always_ff @(posedge clk) begin
-    for (int token = 0; token < 12; token++) begin
-      if (state == IDLE && word_valid && phase == 2'd0)
-        cost_current[token] <= 10'd0;
-      else if (log_valid && tokens[token])
-        cost_current[token] <= cost_current[token] + {2'd0, log_value};
+  assign row_start = state == IDLE && word_valid && phase == 2'd0;
+
+  for (genvar token = 0; token < 12; token++) begin : g_token
+    logic       token_clk;
+    logic [9:0] cost_q;
+
+    rdoq_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(row_start || (log_valid && tokens[token])),
+      .test_enable(scan_en),
+      .gated_clk(token_clk)
+    );
+
+    always_ff @(posedge token_clk) begin
+      cost_q <= row_start ? 10'd0 : cost_q + {2'd0, log_value};
     end
-    if (log_valid && log_node == 4'd0 && log_branch)
-      continuation_current <= log_value;
+
+    assign cost_current[token] = cost_q;
+
+    gate_follows_clock : assert final (!(token_clk === 1'b1 && clk === 1'b0));
+  end
+
+  rdoq_clock_gate u_continuation_gate (
+    .clk(clk),
+    .enable(log_valid && log_node == 4'd0 && log_branch),
+    .test_enable(scan_en),
+    .gated_clk(continuation_clk)
+  );
+
+  always_ff @(posedge continuation_clk) begin
+    continuation_current <= log_value;
   end
 
   // Keep this context for the row of the next one
-  always_ff @(posedge clk) begin
-    if (state == FINISH && phase == 2'd2) begin
-      cost_previous <= cost_current;
-      continuation_previous <= continuation_current;
-    end
+  rdoq_clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(state == FINISH && phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    cost_previous <= cost_current;
+    continuation_previous <= continuation_current;
   end
+
+  // A gated clock is high only while its clock is high.
+  gates_follow_clock : assert final (!((|{lookup_clk, log_clk, continuation_clk, previous_clk}) === 1'b1 && clk === 1'b0));
 
   // Count words, contexts, bands and rows
   assign last_context = context_index == (band == 3'd0 ? 3'd2 : 3'd5);

@@ -6,6 +6,7 @@ module rdoq_descriptor_queue
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // arrival
   input  logic        push,
@@ -77,10 +78,33 @@ module rdoq_descriptor_queue
   logic [11:0] steps_in;
 
   // store the descriptor of a new block
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[push_index] <= push_descriptor;
+  // Each entry is clocked only in the cycle in which it loads, because a
+  // queue takes at most one descriptor a cycle and most entries sit for
+  // thousands of cycles. Shift opens every gate.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        load;
+    logic        entry_clk;
+    descriptor_t entry_q;
+
+    assign load = push && push_index == index_t'(entry);
+
+    rdoq_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    // Each entry is a register of its own, not a memory with a write port a
+    // gated clock, which the proofs cannot model.
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_descriptor;
     end
+
+    assign entries[entry] = entry_q;
+
+    // A gated clock is high only while its clock is high.
+    gate_follows_clock : assert final (!(entry_clk === 1'b1 && clk === 1'b0));
   end
 
   // advance a cursor for each reader, all in block order

@@ -9,6 +9,7 @@ module rdoq_lane
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // blocks from the distributor
   input  logic         beat_valid,
@@ -101,6 +102,7 @@ module rdoq_lane
   ) u_descriptor_queue (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .push            (beat_valid & beat_first),
     .push_descriptor (beat_descriptor),
     .block_arrived   (block_arrived),
@@ -259,6 +261,7 @@ module rdoq_lane
   ) u_result_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .write      (result_write),
     .write_data (result_write_data),
     .write_last (result_write_last),

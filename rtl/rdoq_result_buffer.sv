@@ -4,6 +4,7 @@ module rdoq_result_buffer #(
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   input  logic                           write,
   input  logic [95:0]                    write_data,
@@ -31,11 +32,32 @@ module rdoq_result_buffer #(
   index_t      read_index;
   logic        pop;
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry_data[write_index] <= write_data;
-      entry_last[write_index] <= write_last;
+  // clock each entry only in the cycle in which it loads
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        load;
+    logic        entry_clk;
+    logic [95:0] data_q;
+    logic        last_q;
+
+    assign load = write && write_index == index_t'(entry);
+
+    rdoq_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= write_data;
+      last_q <= write_last;
     end
+
+    assign entry_data[entry] = data_q;
+    assign entry_last[entry] = last_q;
+
+    // A gated clock is high only while its clock is high.
+    gate_follows_clock : assert final (!(entry_clk === 1'b1 && clk === 1'b0));
   end
 
   assign valid = count != '0;
