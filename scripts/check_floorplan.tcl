@@ -42,6 +42,8 @@ if {abs($height - [flow::env CORE_ASPECT] * $width) > $row_height} {
 
 # utilization
 # Placement adds buffers to the floorplan's 53%, so up to 8 points more pass.
+# The outline is frozen, and a netlist that has shrunk since (release 1.3's
+# clock-gated banks need no hold multiplexers) may fill up to 10 points less.
 set used 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -50,8 +52,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set target [flow::env CORE_UTILIZATION]
-if {$utilization < $target - 1 || $utilization > $target + 8} {
-    fault [format "utilization %.1f%% is not within %s%% and %s%%" $utilization [expr {$target - 1}] [expr {$target + 8}]]
+if {$utilization < $target - 10 || $utilization > $target + 8} {
+    fault [format "utilization %.1f%% is not within %s%% and %s%%" $utilization [expr {$target - 10}] [expr {$target + 8}]]
 } else {
     pass [format "utilization: %.1f%% of the core (cells, taps and macros)" $utilization]
 }

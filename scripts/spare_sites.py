@@ -113,13 +113,17 @@ def place_sites(layout, masters, site_height, settings, log=None):
             raise RuleError(f"the registers of {unit} span {(high[0] - low[0]) / dbu:.2f} x "
                             f"{(high[1] - low[1]) / dbu:.2f} um, less than twice the margin")
         regions.append(((high[0] - low[0]) * (high[1] - low[1]), unit, centres,
-                        (low[0] + margin, low[1] + margin, high[0] - margin, high[1] - margin)))
+                        (low[0] + margin, low[1] + margin, high[0] - margin, high[1] - margin),
+                        (low[0], low[1], high[0], high[1])))
     regions.sort(key=lambda item: (item[0], item[1]))
-    for _, unit, centres, region in regions:
+    for _, unit, centres, region, whole in regions:
         anchors = unit_anchors(centres, settings.unit_groups)
+        edge_sites = []
         while True:
             held = sites.centres()
             inside = held[numpy.all((held >= region[:2]) & (held <= region[2:]), axis=1)] if len(held) else held
+            if len(edge_sites):
+                inside = numpy.vstack([inside.reshape(-1, 2), numpy.array(edge_sites, dtype=float) + [0, sites.row]])
             if len(inside) >= settings.unit_groups:
                 break
             if len(inside):
@@ -127,7 +131,15 @@ def place_sites(layout, masters, site_height, settings, log=None):
                 anchor = anchors[int(numpy.argmax(gaps))]
             else:
                 anchor = anchors[0]
+            # A narrow region beside a macro can hold no site inside the
+            # margin, so the region's own edges are tried next.
             site = sites.nearest(anchor, region)
+            if site is None:
+                site = sites.nearest(anchor, whole)
+                if site is not None:
+                    edge_sites.append(site)
+                    if log:
+                        log(f"{unit}: no free site inside the margin, one at the edge of its register region")
             if site is None:
                 raise RuleError(f"no free site for a group of {unit} inside its register region")
             sites.add(site, unit)
