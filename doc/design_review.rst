@@ -274,3 +274,66 @@ Findings on the idle ECO (revision 2)
      - medium
      - The ECO does not touch the branch metric; the project's equivalence job proves the whole final netlists against their RTL, beside sign-off's check.
      - ``make idle-equiv`` and ``make equiv-final`` (both proved), and the same job failing on a copy of the ECO netlist with one spare NAND2 made an AND2 (runs/idle_eco.rst, section Equivalence of the final netlists)
+
+Findings of the release 1.3 plan review
+---------------------------------------
+
+The plan of the power recovery (revision 2 in the sources, clock gates on
+register banks, a new layout in the frozen outline) was read for faults in
+ordinary operation, at reset and in shift, and against the power figure
+itself. Rows H1 to H4 are the hazards of the changes that were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The workload writes all 1,584 probability words before its first block, so the whole run is mostly the table update, which is about 0.2% of a frame in the chip. Quieting the update alone could meet a target on the whole run.
+     - high
+     - The goal is taken over the workload's measured segment, from its first beat taken to one cycle after its last result beat (96,034.284 to 141,043.116 ns, 40,512 cycles), for the baseline and the new layout alike, with the whole-run figure beside it.
+     - ``make power-window`` (the window equals the bench's segment; its self-test refuses a window one cycle late); the baseline in both windows (runs/power_baseline.rst)
+   * - P2
+     - The SRAM Liberty charges its clock energy on every edge whatever the chip enable does, and the limits add 12.6 mW, so SRAM clock gates would meet the target on a model artifact.
+     - high
+     - The goal is on ``power_mw`` less ``macro_power_mw`` (``block_power_mw`` in ``signoff/rdoq.toml``). No SRAM clock gate and no cost-row reuse.
+     - sign-off's goals check on ``block_power_mw`` in the record and release runs (runs/layout13.rst)
+   * - P3
+     - A gate in front of an SRAM leaves the tree stage no register leaf to hang the SRAM's clock on, or clocks it late and pays hold buffers on up to 1,670 SRAM inputs.
+     - high
+     - No gate stands in front of an SRAM. Every new gate drives registers only.
+     - the hold census of the new layout (SRAM class, runs/layout13.rst) and sign-off's hold at SS and FF
+   * - P4
+     - The synthesis tool's own clock gating ties no test pin to ``scan_en``, so in shift nearly every bank's gate stays closed and the chains through the descriptor queues stop.
+     - high
+     - Every new gate is the block's clock-gate wrapper (``rdoq_clock_gate``), instantiated in the RTL with its test enable on ``scan_en``. Synthesis infers no gates of its own.
+     - ``make check-scan`` (all 8 chains shift through every flop), ``make check-reset`` and sign-off's gate-level runs in the record and release runs
+   * - P5
+     - A mutant that only makes the design do redundant work gives the same outputs, and with the bench locked it stays a miss.
+     - medium
+     - No reuse logic. Each gate's enable is the load condition of its registers, which keep no load enable of their own, so a stuck enable changes what they hold. The mutant check ran with the default draw on each RTL change.
+     - sign-off's mutants on the first change (queue and result buffer gates: 29 of 30, control 18 of 20) and on the final RTL (29 of 30, control 20 of 20, 2 more proved equivalent); the survivor is H4
+   * - H1
+     - A gate closed during reset could keep a register from its reset value, and an enable unknown in reset could make a gated clock unknown.
+     - medium
+     - No gated register has a reset. The registers that decide whether a bank is read (queue pointers and counts, the result buffer's count, the word sequencer) are reset and ungated.
+     - ``make check-reset`` (every control output known after the minimum resets, three runs); the reset runs of the bench (``core_reset``, ``apb_reset``, ``both_resets``) equal to release 1.2's at every output in every cycle (``make port-compare``)
+   * - H2
+     - In shift a bank gate that stayed closed would stop its flops on the chain.
+     - high
+     - The test enable of every gate is ``scan_en``, so shift opens every gate.
+     - ``make check-scan`` on the final layout (8 chains, 15,631 flops) and sign-off's shift timing
+   * - H3
+     - A bank read while its gate is closed must give the value that it last loaded.
+     - medium
+     - A closed gate holds the bank as a load enable would. The readers read register outputs and never the bank's inputs.
+     - ``make port-compare``: every output of all 12 bench runs equal to release 1.2's RTL in every cycle of ``clk`` and ``pclk`` (2,598,382 samples each side); ``ring_wrap`` wraps every ring twice
+   * - H4
+     - A bank gate clocked by the inverted clock loads its bank half a cycle early with the same data. No reader uses an entry in that half cycle, so the ports do not change and the locked bench cannot see it. It survives sign-off's default draw (survivor 10, entry 62 of lane 0's queue).
+     - low
+     - Each gated bank has an RTL assertion that its gated clock is high only while its clock is high (``gate_follows_clock``), which fails on that mutant in the ``workload`` and ``ring_wrap`` runs when it is applied to the RTL by hand. Sign-off draws its mutants on a netlist of the RTL without assertions, so the survivor stays, and it is listed.
+     - sign-off's mutant check (survivor listed, the check passes at 29 of 30); the assertion seen to fail on the mutated RTL

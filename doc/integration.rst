@@ -578,3 +578,77 @@ For the ECO's release, give its sign-off run's extraction and report:
        HANDOFF_PARASITICS=build/signoff/idle/parasitics \
        HANDOFF_SIGNOFF_REPORT=build/signoff/idle/report.json
    make idle-handoff-compare
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is revision 2 laid out anew (layout-13) in the same outline.
+Its pins, pin order and supply straps equal release 1.2's, so the abstract
+differs only in its obstructions, and nothing changes for the core's
+floorplan or its connection. Firmware sees revision 2 (``ID``
+0x5244_0002). The views are built by ``make handoff`` from the new final
+database, as in the sections above.
+
+The port timing read by ``make handoff-budgets`` from the release 1.3
+models, against release 1.2's (ps, same slews and load):
+
+.. list-table:: Port timing of release 1.3 against release 1.2 (ps)
+   :header-rows: 1
+
+   * - value
+     - release 1.2
+     - release 1.3
+   * - ``clk`` insertion, SS early / late
+     - 212.7 / 276.6
+     - 226.2 / 309.4
+   * - ``clk`` insertion, FF early / late
+     - 132.9 / 171.4
+     - 147.9 / 187.7
+   * - ``pclk`` insertion, SS early / late
+     - 57.7 / 68.3
+     - 52.8 / 61.0
+   * - ``coef_*`` inputs setup / hold, SS
+     - 114.4 / 171.3
+     - 98.9 / 208.9
+   * - ``res_ready`` setup / hold, SS
+     - 146.3 / 156.2
+     - 164.6 / 184.0
+   * - APB inputs setup, SS / FF
+     - 497.2 / 258.8
+     - 507.9 / 264.9
+   * - ``coef_ready`` late / early output, SS
+     - 621.5 / 402.6
+     - 628.5 / 462.4
+   * - ``res_valid``, ``res_data`` late / early output, SS
+     - 611.6 / 347.0
+     - 596.6 / 372.5
+   * - APB outputs late / early, SS
+     - 252.3 / 163.4
+     - 234.5 / 168.3
+   * - share of the period at SS, ``coef_*`` inputs / outputs
+     - 391.0 / 408.8
+     - 408.3 / 402.2
+   * - share of the period at SS, ``res_*`` inputs / outputs
+     - 422.9 / 398.8
+     - 474.0 / 370.4
+   * - share of the period at SS, ``apb_*`` inputs / outputs
+     - 565.5 / 194.5
+     - 568.9 / 181.7
+   * - hold at FF, inputs (hold less early insertion), worst
+     - -29.7 (``res_ready``)
+     - -29.3 (``res_ready``)
+   * - hold at FF, outputs (early output less late insertion), worst
+     - 35.3
+     - 32.2 (``res_*``)
+
+Every share stays within what the budgets leave (633 and 4,700 ps). The
+``clk`` tree is about 33 ps longer at SS, because the registers behind the
+bank gates are reached through one more cell, and the largest share,
+``res_ready`` into the block, grew by 51 ps.
+
+The block's power at TT on the workload is 48.0 mW over its sustained
+segment (17.6 mW without the SRAMs, against 27.6 mW for release 1.2) and
+46.1 mW over the whole run (15.7 mW without the SRAMs, against 25.9 mW).
+The static IR drop at the sustained segment's power is 0.77% (5.4 mV),
+against 0.92% for release 1.2 over the whole run, which leaves the core
+2.23% of the 3% limit. The SRAM figures are estimates, as above.
