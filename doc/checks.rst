@@ -608,3 +608,24 @@ Bad inputs
    * - ``pins_swapped.py``: ``coef_data[0]`` and ``coef_data[1]`` swapped
      - outline and pins
      - ``coef_data[1]`` out of order
+
+Power window
+------------
+
+The power goal is taken over the workload run's measured segment, the
+cycles in which the bench counts throughput, and not over the table update
+before it. ``make power-window`` runs the workload on the RTL in the
+simulator with a probe bound into the bench (``scripts/power_window.sv``),
+which notes the time of the first coefficient beat taken in the measured
+segment and of its last result beat. The window runs from the first to one
+cycle after the last, and it must span the bench's own count of cycles.
+``scripts/power_window.py`` then fails unless ``[power]`` ``from_ns`` and
+``to_ns`` of ``signoff/rdoq.toml`` and ``signoff/power_sustained.toml``
+equal those times within 0.5 ps. The run takes a few seconds and gives::
+
+    power_window: measured segment 96034.284 to 141043.116 ns, 40512 cycles
+
+Because the new RTL is cycle for cycle equal to release 1.2's at the ports,
+the same window serves the baseline and the new layout.
+``make power-window-selftest`` passes only if a window one cycle late and
+a log without the probe's line both fail.
