@@ -327,3 +327,37 @@ The goal item reads ``block_power_mw 17.613 (at most 24.872)``. The
 abstract's pins and the pin order equal release 1.2's (2,695 and 333 lines,
 byte for byte); the obstructions differ. Its ``runs/signoff.csv`` was
 committed as 2403a58, the release commit.
+
+DRC draws
+---------
+
+Sign-off's DRC check runs the deck on 116 of the die's 578 windows, drawn
+by the run. Two more draws on the final layout of the record build, each
+with its own seed::
+
+    signoff run signoff/rdoq.toml --only drc --seed 2 --out build/signoff/drc_seed2 -j 2
+    signoff run signoff/rdoq.toml --only drc --seed 3 --out build/signoff/drc_seed3 -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - violations
+     - stock markers (not judged)
+   * - record run
+     - 116
+     - 0
+     - 61,725
+   * - ``--seed 2``
+     - 116
+     - 0
+     - 59,799 in 14 rules
+   * - ``--seed 3``
+     - 116
+     - 0
+     - 59,491 in 13 rules
+
+Each draw passed its 3 items (wires and cells of the GDS against the
+database, 258 rules). How far the three draws overlap was not counted, so
+at most 348 of the 578 windows were checked.
