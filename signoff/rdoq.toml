@@ -1,6 +1,11 @@
 include = "signoff/rdoq.limits.toml"
 design = "design.json"
 
+# The gate-level update_beats run took 989 s of its 1,200 s on the loaded
+# machine of the release 1.3 record run, and timed out in the first release
+# run, so every tool gets twice its time-out.
+patience = 2
+
 [files]
 synth = "build/flow/synth/rdoq.v"
 def = "build/flow/results/6_final.def"
