@@ -364,10 +364,12 @@ The target passes only if the comparison fails with a difference and no
 run fails for another reason, so every bench run must also pass on the
 changed copy.
 
-Both targets were run on the working tree, whose ``rtl/`` is still the same
-as c1fe3b3's, with the cell models already built (they take about 23 s
-more the first time). The pass therefore shows that both sides run and
-record alike, not that a change was proved.
+Both targets were first run on a working tree whose ``rtl/`` was still the
+same as c1fe3b3's, with the cell models already built (they take about
+23 s more the first time), which showed that both sides run and record
+alike. ``make port-compare`` was then run on the clock-gated RTL of release
+1.3 (commit 9d2cddd) and passed with the same counts: 12 runs, 2,598,382
+samples each side, 0 differences, in 15 s.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +430,14 @@ them.
      - (no spares)
      - pass: 64 groups, 1,216 cells, every register within 29.6 um of a spare of each kind
      - 14 s
+
+On layout-13 (record run of release 1.3, runs/layout13.rst) every check
+passed: the scan shift through 8 chains of 15,631 flops (2,221 or 2,216 on
+``clk``, 89 on ``pclk``), known outputs after reset in all three runs, SLVT
+3,540 of 56,562 cells (6.26%), the trellis loop at 50.3 ps (lane 1,
+``path_metric_1[0]`` to ``path_metric_1[1]``, 10,945 pairs, none under an
+exception), the outline and pins, and the spare cells (67 groups, 1,273
+cells, every register within 30.1 um of a spare of each kind).
 
 Bad inputs
 ----------
