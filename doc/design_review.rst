@@ -301,7 +301,7 @@ itself. Rows H1 to H4 are the hazards of the changes that were made.
      - The SRAM Liberty charges its clock energy on every edge whatever the chip enable does, and the limits add 12.6 mW, so SRAM clock gates would meet the target on a model artifact.
      - high
      - The goal is on ``power_mw`` less ``macro_power_mw`` (``block_power_mw`` in ``signoff/rdoq.toml``). No SRAM clock gate and no cost-row reuse.
-     - sign-off's goals check on ``block_power_mw`` in the record and release runs (runs/layout13.rst)
+     - sign-off's goals check on ``block_power_mw`` in the record and release runs: 17.613 mW against at most 24.872 (runs/layout13.rst)
    * - P3
      - A gate in front of an SRAM leaves the tree stage no register leaf to hang the SRAM's clock on, or clocks it late and pays hold buffers on up to 1,670 SRAM inputs.
      - high

@@ -326,7 +326,42 @@ min) gave::
 The goal item reads ``block_power_mw 17.613 (at most 24.872)``. The
 abstract's pins and the pin order equal release 1.2's (2,695 and 333 lines,
 byte for byte); the obstructions differ. Its ``runs/signoff.csv`` was
-committed as 2403a58, the release commit.
+committed as 2403a58.
+
+Release runs
+------------
+
+The first release run, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a
+fresh clone of 2403a58 with an empty build folder, ran while two DRC draws
+and a CI run shared the machine. It rebuilt the final DEF byte for byte,
+and every check passed but one::
+
+    FAIL  gatesim      20 of 24 items passed, 4619 s
+            fail final/test=update_beats: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    SIGNOFF FAIL rdoq (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The gate-level ``update_beats`` run had taken 989 s of its 1,200 s in the
+record run. Commit dedae05 gives every sign-off tool twice its time-out
+(``patience = 2``) and changes nothing else that the layout or the checks
+read. The second release run, in a fresh clone of dedae05 with an empty
+build folder and nothing else on the machine, took 90.5 min::
+
+    PASS  gatesim      24 of 24 items passed, 4256 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rdoq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks passed: check-scan check-reset check-slvt check-loop check-outline check-spares
+    handoff-check: 5 passed, 0 failed
+    handoff-selftest: every damaged view was caught
+    pass rdoq.lef: equal to the reference in 2695 lines, byte for byte
+    pass rdoq_pins.txt: equal to the reference in 333 lines, byte for byte
+    signoff: failed: none
+
+Its final DEF equals the record build's (``fe243790``), every figure of its
+sign-off report equals the record run's except the RTL simulation time,
+and its models, abstract, netlist, pin order, constraints and picture are
+the same files. Its SPEF differs in 5 bytes and its GDS in 1,176, the
+date records. Release 1.3 is dedae05.
 
 DRC draws
 ---------

@@ -13,4 +13,4 @@ layout-10,a0bbadc,final,40.4,0,10.2,0,0,69923,11229,54.3,"SIGNOFF PARTIAL (equiv
 layout-11,a0bbadc,final,30.4,0,9.9,0,0,71231,11368,54.6,"SIGNOFF PASS in the record run and in the release run (release 1.1), each make signoff from a clean clone; spares 1,216 cells; hold buffers 1,178",layout11.rst
 idle-eco,a0bbadc + eco/idle,final (metal ECO on layout-11),28.3,0,9.8,0,0,71231,11368,54.6,"SIGNOFF PASS rdoq_idle in the record run of make signoff (fresh clone of 2b44b3d) and in the release run (fresh clone of 00253d1, 30 passed with record 20/20, same final DEF); sign-off setup +36.2, hold +27.9 SS / +9.9 FF; 7 spares used, 28 nets rerouted, no base cell changed; flow figures read from the DEF (the base reads the same 28.3 / 9.8 that way)",idle_eco.rst
 spares-rule,c1fe3b3 (revision 2),final,58.4,0,10.1,,0,70486,11309,54.5,"not run; spares 1,216 cells in 64 groups placed by the rule, check-spares passes, the rule holds on the placement and 11 moved copies",spare_rule.rst
-layout-13,c260593 (revision 2 with clock-gated banks),final,33.4,0,10.0,0,0,56696,10259,52.8,"SIGNOFF PASS rdoq: 28 passed in the record run of make signoff at c260593; block_power_mw 17.613 (goal at most 24.872); sign-off setup +40.4, hold +25.4 SS / +8.6 FF, loop +50.3; spares 1,273 cells in 67 groups by the rule; hold buffers 1,554",layout13.rst
+layout-13,c260593 (revision 2 with clock-gated banks),final,33.4,0,10.0,0,0,56696,10259,52.8,"SIGNOFF PASS rdoq: 28 passed in the record run of make signoff at c260593 and 29 passed in the release run (fresh clone of dedae05, record 21/21, same final DEF); block_power_mw 17.613 (goal at most 24.872); sign-off setup +40.4, hold +25.4 SS / +8.6 FF, loop +50.3; spares 1,273 cells in 67 groups by the rule; hold buffers 1,554",layout13.rst
