@@ -13,7 +13,7 @@ if {$sdc_mode ni {flow func shift}} {
     error "rdoq.sdc: unknown mode $sdc_mode"
 }
 
-set core_period 1111
+set core_period 1000
 set apb_period 10000
 if {$sdc_mode eq "shift"} {
     set core_period 10000

@@ -3,7 +3,7 @@
 WINDOW_DIR := build/window
 WINDOW_CONFIGS = $(SIGNOFF_CONFIG) signoff/power_sustained.toml
 # the first clock's period, which sign-off gives the bench
-WINDOW_PERIOD_NS := 1.111
+WINDOW_PERIOD_NS := 1.000
 
 .PHONY: power-window power-window-selftest
 
@@ -20,7 +20,7 @@ power-window: cell-models
 # a window moved by one cycle and a log without the probe must both fail
 power-window-selftest: power-window
 	@missed=0; \
-	sed 's/^from_ns = .*/from_ns = 96035.395/' signoff/power_sustained.toml > $(WINDOW_DIR)/moved.toml; \
+	sed 's/^from_ns = .*/from_ns = 96035.500/' signoff/power_sustained.toml > $(WINDOW_DIR)/moved.toml; \
 	if python3 scripts/power_window.py --log $(WINDOW_DIR)/workload.log --period-ns $(WINDOW_PERIOD_NS) $(WINDOW_DIR)/moved.toml; then \
 	    echo "power-window-selftest: a window one cycle late was taken"; missed=1; fi; \
 	grep -v '^WINDOW' $(WINDOW_DIR)/workload.log > $(WINDOW_DIR)/no_probe.log; \

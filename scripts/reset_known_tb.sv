@@ -3,7 +3,7 @@
 
 module reset_known_tb;
 
-  localparam int CORE_PERIOD = 1111;
+  localparam int CORE_PERIOD = 1000;
   localparam int APB_PERIOD = 10000;
   localparam int APB_RESET_CYCLES = 4;
   localparam int CORE_RESET_CYCLES = 8;

@@ -44,5 +44,5 @@ output_pct = [0, 20]
 [power]
 workload = "test=workload"
 # first beat taken to last result beat of the measured segment, 40,512 cycles
-from_ns = 96034.284
-to_ns = 141043.116
+from_ns = 96034.500
+to_ns = 136546.500

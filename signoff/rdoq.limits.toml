@@ -1,4 +1,4 @@
-# Menhaden-RDOQ: limits from the specification
+# Menhaden-RDOQ: limits from the specification, 1.0 GHz speed grade
 kind = "block"
 kit = "asap7"
 
@@ -12,16 +12,17 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power for the static IR-drop analysis
+# macro power for the static IR-drop analysis: 2.0 and 0.6 mW at 900 MHz,
+# scaled with the clock to 1.0 GHz and rounded up
 [power]
-macro_mw.fakeram7_256x256 = 2.0
-macro_mw.fakeram_256x64 = 0.6
+macro_mw.fakeram7_256x256 = 2.23
+macro_mw.fakeram_256x64 = 0.67
 
 # functional clocks
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.010, 0.033]
 
 [[timing.clock]]

@@ -67,11 +67,12 @@ output_ns = [0.0, 5.0]
 # the bench. The table update before it is left out.
 [power]
 workload = "test=workload"
-from_ns = 96034.284
-to_ns = 141043.116
+from_ns = 96034.500
+to_ns = 136546.500
 
-# The block's own power over that window: at most 90% of release 1.2's
-# 27.636 mW, measured on its final database (runs/power_baseline.rst).
+# The block's own power over that window, within what the chip budgets for
+# the block at either speed grade: release 1.3's goal, 90% of release 1.2's
+# 27.636 mW (runs/power_baseline.rst).
 [[goal]]
 figure = "block_power_mw"
 value = "power_mw - macro_power_mw"
