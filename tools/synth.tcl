@@ -26,6 +26,11 @@ set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# leave room for layout
+# Synthesis keeps no margin of its own, and its estimate has no clock skew
+# or detour, so it builds for a late derate 5% over the layout's.
+set_timing_derate -late 1.10 -cell_delay -net_delay
+
 # build netlist
 synthesize -stages $out/stages
 report_results

@@ -8,6 +8,8 @@ PNR_HOOKS := $(CURDIR)/tools/hooks
 SIM := poppy
 EQUIV := eqcheck
 EQUIV_JOB := tools/equiv.sh
+ACS_PROOF_JOB := tools/acs_proof.sh
+ACS_TIMING_SCRIPT := tools/acs_timing.tcl
 
 # four-state simulation of the project checks
 FOUR_STATE_SIM = $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS)
