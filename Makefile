@@ -70,7 +70,7 @@ stage_results = $(foreach suffix,odb def v,$(RESULTS_DIR)/$(1).$(suffix))
 LOAD_INPUTS := flow/lib.tcl $(CONSTRAINTS) $(WIRE_VALUES)
 LOAD_VARS := $(CONSTRAINT_VARS) PLATFORM_DIR RESULTS_DIR REPORTS_DIR
 
-.PHONY: synth floorplan place spares cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv equiv-final early flow-checks
+.PHONY: synth floorplan place spares cts route eco finish gds handoff pictures clean-flow pnr-script check-floorplan test-check-floorplan equiv equiv-final early flow-checks acs-proof acs-proof-selftest acs-timing
 .PHONY: handoff-slow handoff-fast handoff-pins handoff-gds handoff-manifest picture-layout picture-placed stages-selftest
 
 # synthesis
@@ -245,6 +245,34 @@ equiv: place
 equiv-final: finish
 	@mkdir -p $(LOGS_DIR)
 	$(EQUIV_JOB) $(RESULTS_DIR)/6_final.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv-final 2>&1 | tee $(LOGS_DIR)/equiv-final.log
+
+# ACS with its pre-stage against release 1.3's, over all inputs
+ACS_REFERENCE ?= dedae05
+ACS_DIR := build/acs
+
+acs-proof:
+	@mkdir -p $(ACS_DIR)
+	@$(ACS_PROOF_JOB) $(ACS_REFERENCE) $(ACS_DIR)/proof 2>&1 | tee $(ACS_DIR)/proof.log; exit $${PIPESTATUS[0]}
+
+# The compare on metric sums alone, without the saturation term of the state
+# 1 total, must fail: it takes state 1 where both totals saturate.
+acs-proof-selftest:
+	@mkdir -p $(ACS_DIR)
+	@$(ACS_PROOF_JOB) $(ACS_REFERENCE) $(ACS_DIR)/selftest tests/cases/acs/no_reach.patch > $(ACS_DIR)/selftest.log 2>&1; \
+	status=$$?; tail -3 $(ACS_DIR)/selftest.log; \
+	if [ $$status -eq 1 ] && grep -q "^acs-proof: FAIL the candidate differs" $(ACS_DIR)/selftest.log; then \
+	    echo "acs-proof-selftest: the ACS without its saturation term was refused"; \
+	else echo "acs-proof-selftest: FAIL the changed ACS was not refused (exit $$status)"; exit 1; fi
+
+# the trellis synthesized alone at the clock, release 1.3's and the current
+TRELLIS_FILES := rtl/rdoq_pkg.sv rtl/rdoq_trellis_acs.sv rtl/rdoq_trellis.sv
+
+acs-timing:
+	@mkdir -p $(ACS_DIR)/old
+	@for file in $(TRELLIS_FILES); do git show $(ACS_REFERENCE):$$file > $(ACS_DIR)/old/$$(basename $$file) || exit 1; done
+	$(SYNTH) $(ACS_TIMING_SCRIPT) $(ACS_DIR)/timing_old $(addprefix $(ACS_DIR)/old/,$(notdir $(TRELLIS_FILES))) > $(ACS_DIR)/timing_old.log 2>&1
+	$(SYNTH) $(ACS_TIMING_SCRIPT) $(ACS_DIR)/timing_new rtl/rdoq_pkg.sv rtl/rdoq_trellis_acs.sv rtl/rdoq_trellis.sv > $(ACS_DIR)/timing_new.log 2>&1
+	@for run in old new; do echo "acs-timing: $$run $$(grep -m1 -iE 'slack' $(ACS_DIR)/timing_$$run/paths.rpt)"; done
 
 # what a landing must pass after placement
 flow-checks: check-floorplan test-check-floorplan equiv early

@@ -3,6 +3,7 @@
   "files": [
     "rtl/rdoq_pkg.sv",
     "rtl/rdoq.sv",
+    "rtl/rdoq_acs_terms.sv",
     "rtl/rdoq_apb_slave.sv",
     "rtl/rdoq_bm_rate.sv",
     "rtl/rdoq_branch_metric.sv",

@@ -4,6 +4,7 @@ module rdoq_branch_metric
   import rdoq_pkg::METRIC_MAX;
   import rdoq_pkg::walk_t;
   import rdoq_pkg::branch_t;
+  import rdoq_pkg::acs_terms_t;
 #(
   parameter int SURV_ROWS = 128
 ) (
@@ -603,19 +604,11 @@ module rdoq_branch_metric
     s_distortion_1 <= 24'(rounded_1 >> m_shift);
   end
 
-  // branch: sums of distortion and rate
+  // zero sum and ACS terms
   logic [W-1:0] zero_sum;
   logic [W:0]   zero_sum_next;
   logic [23:0]  lower_distortion_0;
   logic [23:0]  lower_distortion_1;
-  logic [W-2:0] sum_00;
-  logic [W-2:0] sum_01;
-  logic [W-2:0] sum_10;
-  logic [W-2:0] sum_11;
-  logic [W:0]   end_sum_0;
-  logic [W:0]   end_sum_1;
-  logic [W-1:0] end_total_0;
-  logic [W-1:0] end_total_1;
 
   // Accumulate Zsum over the lower positions: it holds Zsum of the upper
   // position of the step in this stage, and takes in the lower one at the
@@ -634,30 +627,44 @@ module rdoq_branch_metric
   assign lower_distortion_0 = s_flags.decide ? 24'd0 : s_distortion_0;
   assign lower_distortion_1 = s_flags.decide ? 24'd0 : s_distortion_1;
 
-  // Distortion is below 2^24 and a scaled rate below 2^19, so these sums
-  // fit 25 bits, never reach MAX and need no saturation.
-  assign sum_00 = (W-1)'(lower_distortion_0) + (W-1)'(s_scaled_00);
-  assign sum_01 = (W-1)'(lower_distortion_0) + (W-1)'(s_scaled_01);
-  assign sum_10 = (W-1)'(lower_distortion_1) + (W-1)'(s_scaled_10);
-  assign sum_11 = (W-1)'(lower_distortion_1) + (W-1)'(s_scaled_11);
+  // ACS terms of each state
+  // Distortion is below 2^24 and a scaled rate below 2^19, so the branches
+  // fit 25 bits, never reach MAX and need no saturation. The end of block
+  // after the lower position saturates once Zsum is added.
+  acs_terms_t terms_0;
+  acs_terms_t terms_1;
 
-  // end of block after the lower position, saturated once Zsum is added
-  assign end_sum_0 = (W+1)'(lower_distortion_0) + (W+1)'(s_scaled_end_0) + {1'b0, zero_sum};
-  assign end_sum_1 = (W+1)'(lower_distortion_1) + (W+1)'(s_scaled_end_1) + {1'b0, zero_sum};
-  assign end_total_0 = end_sum_0[W] ? METRIC_MAX : end_sum_0[W-1:0];
-  assign end_total_1 = end_sum_1[W] ? METRIC_MAX : end_sum_1[W-1:0];
+  rdoq_acs_terms u_terms_0 (
+    .distortion       (lower_distortion_0),
+    .rate_0           (s_scaled_00),
+    .rate_1           (s_scaled_01),
+    .rate_end         (s_scaled_end_0),
+    .zero_sum         (zero_sum),
+    .end_ok           (s_step_terms.end_ok_0),
+    .start            (s_flags.start),
+    .start_max        (s_step_terms.start_max_0),
+    .start_distortion (s_distortion_0),
+    .terms            (terms_0)
+  );
+
+  rdoq_acs_terms u_terms_1 (
+    .distortion       (lower_distortion_1),
+    .rate_0           (s_scaled_10),
+    .rate_1           (s_scaled_11),
+    .rate_end         (s_scaled_end_1),
+    .zero_sum         (zero_sum),
+    .end_ok           (s_step_terms.end_ok_1),
+    .start            (s_flags.start),
+    .start_max        (s_step_terms.start_max_1),
+    .start_distortion (s_distortion_1),
+    .terms            (terms_1)
+  );
 
   logic         out_step;
   logic         out_decide;
   logic         out_start;
-  logic [W-2:0] out_branch_00;
-  logic [W-2:0] out_branch_01;
-  logic [W-2:0] out_branch_10;
-  logic [W-2:0] out_branch_11;
-  logic [W-1:0] out_end_0;
-  logic [W-1:0] out_end_1;
-  logic [W-2:0] out_start_0;
-  logic [W-2:0] out_start_1;
+  acs_terms_t   out_terms_0;
+  acs_terms_t   out_terms_1;
   logic [9:0]   out_index;
   logic [6:0]   out_ring_base;
 
@@ -674,14 +681,8 @@ module rdoq_branch_metric
   end
 
   always_ff @(posedge clk) begin
-    out_branch_00 <= sum_00;
-    out_branch_01 <= sum_01;
-    out_branch_10 <= sum_10;
-    out_branch_11 <= sum_11;
-    out_end_0 <= s_step_terms.end_ok_0 ? end_total_0 : METRIC_MAX;
-    out_end_1 <= s_step_terms.end_ok_1 ? end_total_1 : METRIC_MAX;
-    out_start_0 <= s_step_terms.start_max_0 ? METRIC_MAX[W-2:0] : (W-1)'(s_distortion_0);
-    out_start_1 <= s_step_terms.start_max_1 ? METRIC_MAX[W-2:0] : (W-1)'(s_distortion_1);
+    out_terms_0 <= terms_0;
+    out_terms_1 <= terms_1;
     out_index <= s_step_terms.index;
     out_ring_base <= s_step_terms.ring_base;
   end
@@ -689,15 +690,8 @@ module rdoq_branch_metric
   assign branch.step = out_step;
   assign branch.decide = out_decide;
   assign branch.start = out_start;
-  assign branch.branch_00 = {1'b0, out_branch_00};
-  assign branch.branch_01 = {1'b0, out_branch_01};
-  assign branch.branch_10 = {1'b0, out_branch_10};
-  assign branch.branch_11 = {1'b0, out_branch_11};
-  assign branch.end_0 = out_end_0;
-  assign branch.end_1 = out_end_1;
-  // A start is MAX or a distortion below 2^24, so its top two bits are equal.
-  assign branch.start_0 = {out_start_0[W-2], out_start_0};
-  assign branch.start_1 = {out_start_1[W-2], out_start_1};
+  assign branch.state_0 = out_terms_0;
+  assign branch.state_1 = out_terms_1;
   assign branch.step_index = out_index;
   assign branch.survivor_base = out_ring_base;
 

@@ -35,19 +35,25 @@ package rdoq_pkg;
     logic [6:0]  survivor_base;
   } walk_t;
 
+  // terms of one state's add-compare-select, formed a stage ahead
+  localparam int GAP_BITS = 20;
+
+  typedef struct packed {
+    logic [METRIC_BITS-2:0] branch_0;
+    logic [METRIC_BITS-2:0] branch_1;
+    logic [GAP_BITS-1:0]    branch_gap;
+    logic [METRIC_BITS:0]   end_gap_0;
+    logic [METRIC_BITS:0]   end_gap_1;
+    logic [METRIC_BITS-1:0] late_metric;
+  } acs_terms_t;
+
   // one step of the trellis
   typedef struct packed {
     logic                   step;
     logic                   decide;
     logic                   start;
-    logic [METRIC_BITS-1:0] branch_00;
-    logic [METRIC_BITS-1:0] branch_01;
-    logic [METRIC_BITS-1:0] branch_10;
-    logic [METRIC_BITS-1:0] branch_11;
-    logic [METRIC_BITS-1:0] end_0;
-    logic [METRIC_BITS-1:0] end_1;
-    logic [METRIC_BITS-1:0] start_0;
-    logic [METRIC_BITS-1:0] start_1;
+    acs_terms_t             state_0;
+    acs_terms_t             state_1;
     logic [9:0]             step_index;
     logic [6:0]             survivor_base;
   } branch_t;

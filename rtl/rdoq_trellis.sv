@@ -44,9 +44,8 @@ module rdoq_trellis
   rdoq_trellis_acs u_acs_0 (
     .metric_0    (path_metric_0),
     .metric_1    (path_metric_1),
-    .branch_0    (branch.branch_00),
-    .branch_1    (branch.branch_01),
-    .end_metric  (branch.end_0),
+    .terms       (branch.state_0),
+    .start       (branch.start),
     .option      (option_0),
     .metric_next (metric_next_0)
   );
@@ -54,23 +53,18 @@ module rdoq_trellis
   rdoq_trellis_acs u_acs_1 (
     .metric_0    (path_metric_0),
     .metric_1    (path_metric_1),
-    .branch_0    (branch.branch_10),
-    .branch_1    (branch.branch_11),
-    .end_metric  (branch.end_1),
+    .terms       (branch.state_1),
+    .start       (branch.start),
     .option      (option_1),
     .metric_next (metric_next_1)
   );
 
-  // The path metrics follow the ACS in every cycle that does not start a
-  // block. Gaps and decisions leave values that the next start overwrites.
+  // The path metrics follow the ACS in every cycle, which loads the start
+  // values in a start cycle. Gaps and decisions leave values that the next
+  // start overwrites.
   always_ff @(posedge clk) begin
-    if (branch.start) begin
-      path_metric_0 <= branch.start_0;
-      path_metric_1 <= branch.start_1;
-    end else begin
-      path_metric_0 <= metric_next_0;
-      path_metric_1 <= metric_next_1;
-    end
+    path_metric_0 <= metric_next_0;
+    path_metric_1 <= metric_next_1;
   end
 
   // Shift the nibbles in from the bottom. Steps come from k = N-1 down with

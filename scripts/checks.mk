@@ -23,7 +23,7 @@ CHECK_LOGS := $(CHECKS_DIR)/logs
 
 CHECKS := check-scan check-reset check-slvt check-loop check-outline check-spares
 
-.PHONY: checks signoff checks-selftest cell-models $(CHECKS) check-spares-placed spares-selftest spares-rule-selftest
+.PHONY: checks signoff checks-selftest cell-models timing-classes $(CHECKS) check-spares-placed spares-selftest spares-rule-selftest
 
 # cell models from the slow corner's Liberty
 cell-models:
@@ -54,6 +54,19 @@ check-loop:
 	LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_REPORT=$(CHECKS_DIR)/loop.rpt \
 	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/loop_timing.tcl 2>&1 | tee $(CHECK_LOGS)/loop.log
 	@grep -q "^loop_timing: pass" $(CHECK_LOGS)/loop.log
+
+# setup paths by class at one corner (SS, TT or FF), from sign-off's parasitics
+CLASS_CORNER ?= SS
+class_libs_SS = $(SLOW_LIB_FILES)
+class_libs_FF = $(FAST_LIB_FILES)
+class_libs_TT = $(call kit_libs,TT,LVT SLVT)
+
+timing-classes:
+	@mkdir -p $(CHECK_LOGS)
+	CLASS_DESIGN=$(CHECK_DEF) CLASS_SPEF=$(SIGNOFF_OUT)/parasitics/$(CLASS_CORNER).spef CLASS_CORNER=$(CLASS_CORNER) \
+	    CLASS_LIBS="$(class_libs_$(CLASS_CORNER))" CLASS_REPORT=$(CHECKS_DIR)/classes_$(CLASS_CORNER).rpt \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/timing_classes.tcl 2>&1 | tee $(CHECK_LOGS)/classes_$(CLASS_CORNER).log
+	@grep -q "^timing_classes: report in" $(CHECK_LOGS)/classes_$(CLASS_CORNER).log
 
 # outline, utilization and pins
 # The floorplan check covers the core, utilization, keep-outs and pin sides.
