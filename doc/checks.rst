@@ -301,75 +301,122 @@ proves the two equivalent. Both proved on the release 1.2 layouts, and the
 ECO's job failed on a copy of the netlist with one used spare NAND2 made an
 AND2 (runs/idle_eco.rst). ``make signoff`` does not run these targets.
 
-Port comparison of two RTL versions
------------------------------------
+Transfer comparison with release 1.3
+------------------------------------
 
-``make port-compare`` shows that a change of the RTL, such as clock gates
-on register banks, leaves the behaviour at the ports exactly as it was. It
-runs every bench run of ``design.json`` (the 12 entries of the bench's
-plusargs, each with ``+period_ns=1.111`` added as sign-off adds it) once on
-a reference RTL and once on the RTL of the working tree, and compares what
-every output of ``rdoq`` did in every cycle of both clocks.
+``make port-compare`` shows that a change of the RTL keeps release 1.3's
+function at the ports, whatever it does to the latency. It runs every bench
+run of ``design.json`` (the 12 entries of the bench's plusargs) once on
+release 1.3's RTL and once on the RTL of the working tree, and compares
+what crossed the ports, transfer by transfer. Added pipeline stages change
+the cycle of every transfer, so a comparison cycle by cycle would fail on
+latency alone.
 
-The reference is ``rtl/`` at commit c1fe3b3, which is release 1.2's RTL.
-The target takes it with git, together with that commit's list of files in
-``design.json``, into ``build/compare/port/reference/``. Set
-``COMPARE_REFERENCE`` to compare with another commit. The target fails with
-a message when git is missing or the commit is not in the clone, which can
-happen in a shallow clone. The new side is the files and include folders
-that the working tree's ``design.json`` names. Both sides run the locked
-bench ``tb/rdoq_tb.sv`` with the SRAM models in ``tb/models/`` and the cell
+The reference is ``rtl/`` at commit dedae05, release 1.3. The target takes
+it with git, together with that commit's list of files in ``design.json``,
+into ``build/compare/transfer/reference/``. Set ``COMPARE_REFERENCE`` to
+compare with another commit. The target fails with a message when git is
+missing or the commit is not in the clone, which can happen in a shallow
+clone. The new side is the files and include folders that the working
+tree's ``design.json`` names. Both sides run the locked bench
+``tb/rdoq_tb.sv`` with the SRAM models in ``tb/models/`` and the cell
 models of the scan check (``make cell-models``) in the four-state
-simulator, so an unknown bit is compared as it is.
+simulator.
+
+Both sides run with ``clk`` at ``COMPARE_PERIOD_NS``, 1.000 ns, the period
+that sign-off gives the bench, passed as ``+period_ns``. A different period
+on each side would move every alignment of ``clk`` against ``pclk``, and
+with it the timing of the APB crossing, so the target fails when the
+variable is empty and the script fails when it is no positive number.
 
 ``scripts/port_recorder.sv`` is bound into ``rdoq``, so the bench is left
-as it is. At every rising edge of ``clk`` and of ``pclk`` it writes one line
-with the clock, its edge count, the time and every output port
-(``coef_ready``, ``res_valid``, ``res_data``, ``apb_prdata``,
-``apb_pready``, ``apb_pslverr``, ``scan_out``), whether its valid is high
-or not. Each value is the one before the edge, as a register beyond the
-port would capture it. A bus is written in hex, or in binary while any of
-its bits is unknown, because a hex digit that is partly unknown hides its
-known bits. A last line marks a complete recording. Before the
-runs, ``scripts/port_compare.py`` reads the output ports of ``rdoq`` in
-both RTL versions and stops unless both lists and the recorder's list hold
-the same names and widths.
+as it is. It writes one line for each transfer, with the values as they
+were before the edge:
 
-The runs go 4 at a time (``COMPARE_JOBS``), and a run is stopped after
-600 s (``COMPARE_TIMEOUT``). The script prints each run's verdict as it
-ends, then compares the two recordings of each run line by line. A run
-fails when:
+- every beat taken on the coefficient bus and on the result bus, with its
+  ``clk`` edge and data
+- every APB transfer (``apb_psel``, ``apb_penable`` and ``apb_pready``
+  high), with its ``pclk`` edge, address, direction, write or read data and
+  ``apb_pslverr``
+- every change of ``rst_n``, ``res_valid`` and ``res_ready`` at a ``clk``
+  edge, which the latency needs
 
-- a sample differs. The first such sample is printed with the run, the
-  clock, its edge count, the time, and each port that differs with both
-  values.
-- either side did not end with ``BENCH PASS``, stopped, or left a
-  recording without its last line
-- the two recordings differ in length or hold no sample
-- a line of a recording cannot be read
+A bus is written in hex, or in binary while any of its bits is unknown. A
+handshake with one side high and the other unknown is written as such
+outside reset, and fails the run. A last line marks a complete recording.
 
-The last line counts the runs, the samples of each side, the runs with a
-difference and the failed runs, and the target fails unless both counts
-are 0. The output is kept in ``build/compare/port_compare.log``, and the
-logs and recordings of each run in ``build/compare/port/runs/``, which
-take about 490 MB. ``make checks`` and ``make signoff`` do not run the
-comparison.
+``scripts/port_compare.py`` compares each run's two recordings as four
+streams:
 
-``make port-compare-selftest`` runs the same comparison with
-``tests/cases/compare/result_idle_load.patch`` applied to a copy of the new
-RTL in ``build/compare/selftest/new/``. The patch lets the result register
-of the output skid buffer load while it holds no beat, so ``res_data``
-changes while ``res_valid`` is low and every beat offered stays the same.
-The target passes only if the comparison fails with a difference and no
-run fails for another reason, so every bench run must also pass on the
-changed copy.
+.. list-table::
+   :header-rows: 1
 
-Both targets were first run on a working tree whose ``rtl/`` was still the
-same as c1fe3b3's, with the cell models already built (they take about
-23 s more the first time), which showed that both sides run and record
-alike. ``make port-compare`` was then run on the clock-gated RTL of release
-1.3 (commit 9d2cddd) and passed with the same counts: 12 runs, 2,598,382
-samples each side, 0 differences, in 15 s.
+   * - stream
+     - compared
+   * - ``coef``
+     - the data of every beat taken, in order, exactly
+   * - ``res``
+     - the data of every beat taken, in order, exactly
+   * - ``apb``
+     - every transfer but a read of ``STATUS``, in order, exactly: address, direction, write data, read data and ``apb_pslverr``
+   * - ``status``
+     - the reads of ``STATUS`` (offset 0x004, address bits 1:0 ignored) as the ordered list of their distinct values, read data with ``apb_pslverr``, where a run of equal values counts once
+
+The bench polls ``STATUS`` until the update window opens, and a later
+opening costs it another read of the same value, so only the changes of
+``STATUS`` are compared. Every field of the register is in the value.
+
+A core reset loses the blocks in flight, and how many of their beats cross
+a bus before the reset takes effect depends on the latency. Both bus
+streams are therefore compared in pieces that end at each core reset. A
+piece must be equal on both sides, except that a piece ended by a core
+reset may be shorter on one side, if the other side's piece starts with
+it. Both sides must see the same number of core resets. The run's line
+counts the beats left out at such cuts.
+
+A run fails when:
+
+- a stream differs. The first difference of each stream is printed with
+  the run, the stream, the index of the transfer (counted from 0 in the
+  reference's stream), both values and the edge of each.
+- either side did not end with ``BENCH PASS``, was stopped after
+  ``COMPARE_TIMEOUT`` (600 s), or left a recording without its last line
+- a recording cannot be read or holds a handshake with an unknown side
+- no beat crossed either bus
+- the blocks of a run cannot be followed for the latency
+
+The last line counts the transfers compared in each stream, the runs that
+differ and the failed runs, and the target fails unless both counts are
+0. The runs go 4 at a time (``COMPARE_JOBS``). The output is kept in
+``build/compare/port_compare.log``, and the logs and recordings of each
+run in ``build/compare/transfer/runs/``, about 32 MB.
+
+``make port-compare-selftest`` runs the comparison on two changed copies of
+the new RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - must
+   * - ``complete_outside_window.patch``
+     - ``STATUS.COMPLETE`` reads 0 once the update window has closed, although ``POSITION`` still reads 1,584. The bench masks ``COMPLETE`` outside the window, so every bench run passes on this copy.
+     - fail with a difference, and for no other reason
+   * - ``added_stages.patch``
+     - one register stage between the branch-metric pipeline and the trellis of each lane, and the update window opened three cycles later. The function stays, the latency and the timing of ``STATUS`` change.
+     - pass
+
+The patches are in ``tests/cases/compare/``. The earlier patch of the
+cycle-level comparison let the result register of the output skid buffer
+load while ``res_valid`` was low. That changes no transfer, and the
+transfer comparison passed on it with 0 differences, so it was removed.
+
+Results
+~~~~~~~
+
+Both targets ran on the working tree's RTL, which is release 1.3's, with
+the cell models already built.
 
 .. list-table::
    :header-rows: 1
@@ -378,16 +425,17 @@ samples each side, 0 differences, in 15 s.
      - result
      - run time
    * - ``port-compare``
-     - pass: 12 runs, every one ``BENCH PASS`` on both sides, 2,598,382 samples each side (100,201 in ``small_blocks`` to 983,579 in ``update_beats``), 0 differences
-     - 23 s
+     - pass: 12 runs, each ``BENCH PASS`` on both sides, 0 differences; compared 88,959 ``coef``, 86,372 ``res`` and 39,455 ``apb`` transfers and 188 distinct ``STATUS`` values
+     - 17 s
    * - ``port-compare-selftest``
-     - pass: every one of the 12 runs ``BENCH PASS`` on the changed copy, and every one differs in ``res_data`` at ``clk`` edge 3 (2.7775 ns), unknown in the reference and 0 in the changed copy
-     - 12 s
+     - pass: every bench run passes on ``complete_outside_window.patch``, and every run differs in ``status`` at transfer 2 (0x14 against 0x10 in ``sizes``); ``added_stages.patch`` equal, with 1 result beat of ``both_resets`` cut by a core reset
+     - 31 s
 
-The first difference is an unknown against a known value, but the
-changed copy also differs in known values. In the ``sizes`` run, 7,304
-samples hold known and different ``res_data`` values, the first at ``clk``
-edge 86,421 with ``res_valid`` low.
+The script also measures every block's latency from the recordings and
+prints it by size for both sides, release 1.3's and the new RTL's:
+45, 93, 285 and 1,053 cycles of ``clk`` for an unloaded 4x4, 8x8, 16x16
+and 32x32 block, from its last beat taken to its first result beat
+offered.
 
 Results
 -------

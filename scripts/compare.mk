@@ -1,33 +1,52 @@
-# rdoq port comparison
+# rdoq transfer comparison
 
-COMPARE_REFERENCE ?= c1fe3b3
+# release 1.3's RTL
+COMPARE_REFERENCE ?= dedae05
+
+# the clk period that sign-off gives the bench, the same on both sides
+COMPARE_PERIOD_NS ?= 1.000
+
 COMPARE_JOBS ?= 4
 COMPARE_TIMEOUT ?= 600
 COMPARE_DIR := build/compare
-COMPARE_PATCH ?= tests/cases/compare/result_idle_load.patch
+COMPARE_PATCH ?= tests/cases/compare/complete_outside_window.patch
+COMPARE_STAGES_PATCH ?= tests/cases/compare/added_stages.patch
 
 port_compare = python3 scripts/port_compare.py --reference $(COMPARE_REFERENCE) --sim "$(COMPARE_SIM)" \
-    --models $(CELL_MODELS) --recorder scripts/port_recorder.sv --jobs $(COMPARE_JOBS) --timeout $(COMPARE_TIMEOUT)
+    --period-ns "$(COMPARE_PERIOD_NS)" --models $(CELL_MODELS) --recorder scripts/port_recorder.sv \
+    --jobs $(COMPARE_JOBS) --timeout $(COMPARE_TIMEOUT)
+
+# A run at another period moves every crossing alignment, so the period
+# must be given on purpose, never taken from a default of the bench.
+compare_period = @test -n "$(strip $(COMPARE_PERIOD_NS))" || { \
+    echo "$@: FAIL COMPARE_PERIOD_NS is empty: give the clk period in ns that sign-off gives the bench"; exit 1; }
 
 .PHONY: port-compare port-compare-selftest
 
-# every bench run on the reference and the new RTL, every output in every cycle
+# every bench run on release 1.3 and on the new RTL, transfer by transfer
 port-compare: cell-models
+	$(compare_period)
 	@mkdir -p $(COMPARE_DIR)
-	$(port_compare) --work $(COMPARE_DIR)/port 2>&1 | tee $(COMPARE_DIR)/port_compare.log
+	$(port_compare) --work $(COMPARE_DIR)/transfer 2>&1 | tee $(COMPARE_DIR)/port_compare.log
 
-# a changed copy of the new RTL must fail with a difference
-# Every bench run must still pass on the changed copy, so the case shows a
-# change that only the comparison sees.
+# a changed copy of the new RTL must fail with a difference, and one with
+# added stages alone must pass
 port-compare-selftest: cell-models
+	$(compare_period)
 	@mkdir -p $(COMPARE_DIR)
 	@log=$(COMPARE_DIR)/port_compare_selftest.log; \
-	echo "port-compare-selftest: $(COMPARE_PATCH)"; \
+	echo "port-compare-selftest: $(COMPARE_PATCH) must differ"; \
 	$(port_compare) --work $(COMPARE_DIR)/selftest --patch $(COMPARE_PATCH) 2>&1 | tee $$log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then echo "port-compare-selftest: FAIL the changed RTL was not caught (see $$log)"; exit 1; fi; \
-	if ! grep -qE "^port-compare: FAIL .* differs at (clk|pclk) cycle" $$log; then \
+	if ! grep -qE "^port-compare: FAIL [^ ]+: differs in " $$log; then \
 	    echo "port-compare-selftest: FAIL the comparison failed without reporting a difference (see $$log)"; exit 1; fi; \
-	if grep -E "^port-compare: FAIL" $$log | grep -vqE "differs at (clk|pclk) cycle"; then \
+	if grep -E "^port-compare: FAIL" $$log | grep -vqE "^port-compare: FAIL [^ ]+: differs in "; then \
 	    echo "port-compare-selftest: FAIL a run failed for another reason than a difference (see $$log)"; exit 1; fi; \
-	echo "port-compare-selftest: pass, $$(grep -cE '^port-compare: .* new: BENCH PASS' $$log) bench runs pass on the changed copy, $$(grep -cE '^port-compare: FAIL .* differs at' $$log) differ at the ports"
+	changed="$$(grep -cE '^port-compare: .* new: BENCH PASS' $$log) bench runs pass on the changed copy, $$(grep -E '^port-compare: FAIL [^ ]+: differs in ' $$log | cut -d' ' -f3 | sort -u | wc -l) runs differ"; \
+	log=$(COMPARE_DIR)/port_compare_stages.log; \
+	echo "port-compare-selftest: $(COMPARE_STAGES_PATCH) must pass"; \
+	if ! $(port_compare) --work $(COMPARE_DIR)/stages --patch $(COMPARE_STAGES_PATCH) > $$log 2>&1; then \
+	    grep -E "^port-compare: FAIL" $$log | head -5; \
+	    echo "port-compare-selftest: FAIL the copy with added stages differs or fails (see $$log)"; exit 1; fi; \
+	echo "port-compare-selftest: pass, $$changed; the copy with added stages is equal ($$(tail -1 $$log | sed 's/^port-compare: //'))"

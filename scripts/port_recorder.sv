@@ -1,14 +1,23 @@
-// Port recorder
+// Port transfer recorder
 module port_recorder (
-  input logic        clk,
-  input logic        pclk,
-  input logic        coef_ready,
-  input logic        res_valid,
-  input logic [95:0] res_data,
-  input logic [31:0] apb_prdata,
-  input logic        apb_pready,
-  input logic        apb_pslverr,
-  input logic [7:0]  scan_out
+  input logic         clk,
+  input logic         rst_n,
+  input logic         pclk,
+  input logic         presetn,
+  input logic         coef_valid,
+  input logic         coef_ready,
+  input logic [127:0] coef_data,
+  input logic         res_valid,
+  input logic         res_ready,
+  input logic [95:0]  res_data,
+  input logic         apb_psel,
+  input logic         apb_penable,
+  input logic         apb_pwrite,
+  input logic [11:0]  apb_paddr,
+  input logic [31:0]  apb_pwdata,
+  input logic [31:0]  apb_prdata,
+  input logic         apb_pready,
+  input logic         apb_pslverr
 );
   timeunit 1ns;
   timeprecision 100fs;
@@ -17,6 +26,9 @@ module port_recorder (
   longint clk_cycle = 0;
   longint pclk_cycle = 0;
   string  path;
+  logic   last_reset = 1'bx;
+  logic   last_valid = 1'bx;
+  logic   last_ready = 1'bx;
 
   // open the recording
   initial begin
@@ -29,11 +41,15 @@ module port_recorder (
       $display("port_recorder: FAIL cannot write %s", path);
       $fatal(1);
     end
-    $fdisplay(file, "ports coef_ready:1 res_valid:1 res_data:96 apb_prdata:32 apb_pready:1 apb_pslverr:1 scan_out:8");
+    $fdisplay(file, "transfers 2");
   end
 
   // Write a bus in binary while any bit is unknown, since a hex digit that
   // is partly unknown prints as X whatever its known bits hold.
+  function automatic string bus128(logic [127:0] value);
+    return $isunknown(value) ? $sformatf("%b", value) : $sformatf("%h", value);
+  endfunction
+
   function automatic string bus96(logic [95:0] value);
     return $isunknown(value) ? $sformatf("%b", value) : $sformatf("%h", value);
   endfunction
@@ -42,25 +58,55 @@ module port_recorder (
     return $isunknown(value) ? $sformatf("%b", value) : $sformatf("%h", value);
   endfunction
 
-  function automatic string bus8(logic [7:0] value);
-    return $isunknown(value) ? $sformatf("%b", value) : $sformatf("%h", value);
+  // A handshake with one side high and the other unknown cannot be counted.
+  // The synchronizers start unknown, so such a handshake is left out while the
+  // reset of its domain is asserted.
+  function automatic bit unknown_handshake(logic valid, logic ready, logic reset_n);
+    return reset_n === 1'b1 && ((valid === 1'b1 && $isunknown(ready)) || (ready === 1'b1 && $isunknown(valid)));
   endfunction
 
-  // sample at both clocks
-  // The values are taken as they were before the edge, as a register on the
-  // other side of the port would capture them.
+  // core side, with every value as it was before the edge
   always @(posedge clk) begin
+    logic reset_n;
+    logic valid;
+    logic ready;
     clk_cycle++;
-    $fdisplay(file, "clk %0d %0.4f %b %b %s %s %b %b %s", clk_cycle, $realtime,
-              $sampled(coef_ready), $sampled(res_valid), bus96($sampled(res_data)), bus32($sampled(apb_prdata)),
-              $sampled(apb_pready), $sampled(apb_pslverr), bus8($sampled(scan_out)));
+    reset_n = $sampled(rst_n);
+    valid = $sampled(res_valid);
+    ready = $sampled(res_ready);
+
+    // levels that the latency needs
+    if (reset_n !== last_reset) $fdisplay(file, "reset %0d %b", clk_cycle, reset_n);
+    if (ready !== last_ready) $fdisplay(file, "ready %0d %b", clk_cycle, ready);
+    if (valid !== last_valid) $fdisplay(file, "valid %0d %b", clk_cycle, valid);
+    last_reset = reset_n;
+    last_ready = ready;
+    last_valid = valid;
+
+    // beats taken on both buses
+    if (valid === 1'b1 && ready === 1'b1)
+      $fdisplay(file, "res %0d %s", clk_cycle, bus96($sampled(res_data)));
+    else if (unknown_handshake(valid, ready, reset_n))
+      $fdisplay(file, "unknown %0d res_valid %b res_ready %b", clk_cycle, valid, ready);
+    if ($sampled(coef_valid) === 1'b1 && $sampled(coef_ready) === 1'b1)
+      $fdisplay(file, "coef %0d %s", clk_cycle, bus128($sampled(coef_data)));
+    else if (unknown_handshake($sampled(coef_valid), $sampled(coef_ready), reset_n))
+      $fdisplay(file, "unknown %0d coef_valid %b coef_ready %b", clk_cycle, $sampled(coef_valid), $sampled(coef_ready));
   end
 
+  // APB side
   always @(posedge pclk) begin
+    logic access;
+    logic write;
     pclk_cycle++;
-    $fdisplay(file, "pclk %0d %0.4f %b %b %s %s %b %b %s", pclk_cycle, $realtime,
-              $sampled(coef_ready), $sampled(res_valid), bus96($sampled(res_data)), bus32($sampled(apb_prdata)),
-              $sampled(apb_pready), $sampled(apb_pslverr), bus8($sampled(scan_out)));
+    access = $sampled(apb_psel) & $sampled(apb_penable);
+    write = $sampled(apb_pwrite);
+    if (access === 1'b1 && $sampled(apb_pready) === 1'b1)
+      $fdisplay(file, "apb %0d %h %s %s %s %b", pclk_cycle, $sampled(apb_paddr), write ? "write" : "read",
+                write ? bus32($sampled(apb_pwdata)) : "-", write ? "-" : bus32($sampled(apb_prdata)),
+                $sampled(apb_pslverr));
+    else if (unknown_handshake(access, $sampled(apb_pready), $sampled(presetn)))
+      $fdisplay(file, "unknown %0d apb_penable %b apb_pready %b", pclk_cycle, access, $sampled(apb_pready));
   end
 
   // mark a complete recording
