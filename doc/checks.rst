@@ -383,7 +383,7 @@ A run fails when:
   ``COMPARE_TIMEOUT`` (600 s), or left a recording without its last line
 - a recording cannot be read or holds a handshake with an unknown side
 - no beat crossed either bus
-- the blocks of a run cannot be followed for the latency
+- the blocks of a run cannot be followed for the latency (below)
 
 The last line counts the transfers compared in each stream, the runs that
 differ and the failed runs, and the target fails unless both counts are
@@ -412,11 +412,48 @@ cycle-level comparison let the result register of the output skid buffer
 load while ``res_valid`` was low. That changes no transfer, and the
 transfer comparison passed on it with 0 differences, so it was removed.
 
+Latency check
+-------------
+
+From each recording, ``scripts/port_compare.py`` also measures every
+block's latency as the interface document defines it (section Latency):
+the ``clk`` edges from the edge that takes the block's last beat to the
+first edge at which ``res_valid`` is high with its first result beat, and
+likewise from its first beat. It frames the blocks as the distributor does.
+A beat with the start bit begins a block of N/2 beats, a start in
+mid-block completes the current block, and a beat without start where a
+first beat is expected is dropped. Each block then takes its N/2 result
+beats in order, and blocks in flight at a core reset are lost. A block is
+unloaded when it is complete, every earlier block's results were taken by
+the edge of its first beat, and ``res_ready`` was high at every edge from
+its last beat to its first result beat. Both sides' latencies go to
+``latency_reference.json`` and ``latency_new.json`` in
+``build/compare/transfer/``, and the target prints them by size.
+
+``make latency-check`` runs ``make port-compare`` and then
+``scripts/latency_check.py``, which reads the table "Latency of the first
+result beat" of the interface document and holds the new RTL's blocks to
+it. It fails when an unloaded block lies outside its size's range, when
+any block lies below its size's lower bound, when a size has no unloaded
+block in the 12 runs, and when the table cannot be read (its title, its
+header, one row for each of the four sizes, whole numbers, and each lower
+bound no greater than the range). The figures stand only in the interface
+document. They are release 1.3's, as tight as measured, so a change of the
+latency fails the check until the table is measured again and rewritten.
+
+``make latency-check-selftest`` writes changed copies into
+``build/compare/latency_selftest/``: the document with each bound of each
+size one cycle tighter (12 copies), with the table's title changed, and
+without the 32x32 row, and the measurements with no unloaded 8x8 block.
+Each must fail for its own reason, and the document itself must pass. It
+reads the measurements of the last ``make port-compare`` and runs it
+first when there are none.
+
 Results
 ~~~~~~~
 
-Both targets ran on the working tree's RTL, which is release 1.3's, with
-the cell models already built.
+Both comparisons and both checks ran on the RTL of release 1.3, the
+reference itself, with the cell models already built.
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +467,60 @@ the cell models already built.
    * - ``port-compare-selftest``
      - pass: every bench run passes on ``complete_outside_window.patch``, and every run differs in ``status`` at transfer 2 (0x14 against 0x10 in ``sizes``); ``added_stages.patch`` equal, with 1 result beat of ``both_resets`` cut by a core reset
      - 31 s
+   * - ``latency-check``
+     - pass, with the latencies below
+     - 18 s
+   * - ``latency-check-selftest``
+     - pass: 15 of 15 changed copies caught, the document passes
+     - 1 s
 
-The script also measures every block's latency from the recordings and
-prints it by size for both sides, release 1.3's and the new RTL's:
-45, 93, 285 and 1,053 cycles of ``clk`` for an unloaded 4x4, 8x8, 16x16
-and 32x32 block, from its last beat taken to its first result beat
-offered.
+.. list-table:: Latencies of release 1.3 in cycles of ``clk``
+   :header-rows: 1
+
+   * - size
+     - unloaded blocks
+     - unloaded, from the last beat
+     - all blocks
+     - all, from the last beat
+     - unloaded, from the first beat
+     - all, from the first beat
+   * - 4x4
+     - 9
+     - 45
+     - 1,341
+     - 45 to 49,499
+     - 52 to 108
+     - 52 to 49,502
+   * - 8x8
+     - 1
+     - 93
+     - 236
+     - 93 to 5,273
+     - 178
+     - 124 to 5,304
+   * - 16x16
+     - 2
+     - 285
+     - 128
+     - 285 to 3,539
+     - 412 to 468
+     - 412 to 3,809
+   * - 32x32
+     - 2
+     - 1,053
+     - 101
+     - 1,053 to 3,150
+     - 1,564 to 1,618
+     - 1,564 to 3,548
+
+The figures from the first beat leave out the blocks that start a frame,
+whose first beat waits for the table update. Unloaded blocks are few,
+because in most runs the blocks overlap or ``res_ready`` is drawn at
+random. They are the first one or two blocks of six runs, and blocks 2 to
+5 of the ``sizes`` run, whose first segment waits for each block's results
+before it sends the next. The longest latency, 49,499 cycles, is a 4x4
+block of the ``update_beats`` run that a frame start cut short, whose
+results wait through a late table update with ``res_ready`` low.
 
 Results
 -------

@@ -229,6 +229,57 @@ the positions in scan order.
      - reserved
      - 0
 
+Latency
+-------
+
+A lane walks a block only once its last beat has arrived, so the first
+result beat of a block follows its last coefficient beat. The latency of a
+block is the number of rising edges of ``clk`` from the edge at which its
+last beat is taken to the first edge at which ``res_valid`` is high with the
+block's first result beat.
+
+A block is unloaded when all of its N/2 beats are sent, when every result
+beat of every earlier block has been taken by the edge that takes its first
+beat, and when ``res_ready`` is high at every edge from its last beat to its
+first result beat. You can rely on an unloaded block's latency lying within
+the range of the table below. Any other block waits for the blocks ahead of
+it and for ``res_ready``, so its latency has no upper bound here, but it is
+never below the last column. For a block completed with words of zero after
+a misplaced start (see Framing), the last beat is the last one sent before
+the interrupting beat.
+
+..
+   make latency-check reads this table: keep its title, columns and size names.
+
+.. list-table:: Latency of the first result beat
+   :header-rows: 1
+
+   * - transform size
+     - unloaded, at least
+     - unloaded, at most
+     - any block, at least
+   * - 4x4
+     - 45
+     - 45
+     - 45
+   * - 8x8
+     - 93
+     - 93
+     - 93
+   * - 16x16
+     - 285
+     - 285
+     - 285
+   * - 32x32
+     - 1053
+     - 1053
+     - 1053
+
+The figures are in cycles of ``clk`` and hold for release 1.3. An
+unloaded block of N coefficients waits N + 29 cycles, one for each position
+that the lane walks and 29 for the pipeline from the coefficient bus to the
+result bus.
+
 Framing
 -------
 

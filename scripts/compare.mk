@@ -1,4 +1,4 @@
-# rdoq transfer comparison
+# rdoq transfer comparison and latency check
 
 # release 1.3's RTL
 COMPARE_REFERENCE ?= dedae05
@@ -11,6 +11,8 @@ COMPARE_TIMEOUT ?= 600
 COMPARE_DIR := build/compare
 COMPARE_PATCH ?= tests/cases/compare/complete_outside_window.patch
 COMPARE_STAGES_PATCH ?= tests/cases/compare/added_stages.patch
+LATENCY_MEASURED := $(COMPARE_DIR)/transfer/latency_new.json
+LATENCY_DOC := doc/interface.rst
 
 port_compare = python3 scripts/port_compare.py --reference $(COMPARE_REFERENCE) --sim "$(COMPARE_SIM)" \
     --period-ns "$(COMPARE_PERIOD_NS)" --models $(CELL_MODELS) --recorder scripts/port_recorder.sv \
@@ -21,7 +23,7 @@ port_compare = python3 scripts/port_compare.py --reference $(COMPARE_REFERENCE) 
 compare_period = @test -n "$(strip $(COMPARE_PERIOD_NS))" || { \
     echo "$@: FAIL COMPARE_PERIOD_NS is empty: give the clk period in ns that sign-off gives the bench"; exit 1; }
 
-.PHONY: port-compare port-compare-selftest
+.PHONY: port-compare port-compare-selftest latency-check latency-check-selftest
 
 # every bench run on release 1.3 and on the new RTL, transfer by transfer
 port-compare: cell-models
@@ -50,3 +52,13 @@ port-compare-selftest: cell-models
 	    grep -E "^port-compare: FAIL" $$log | head -5; \
 	    echo "port-compare-selftest: FAIL the copy with added stages differs or fails (see $$log)"; exit 1; fi; \
 	echo "port-compare-selftest: pass, $$changed; the copy with added stages is equal ($$(tail -1 $$log | sed 's/^port-compare: //'))"
+
+# measured latencies of the new RTL against the interface document
+latency-check: port-compare
+	python3 scripts/latency_check.py --doc $(LATENCY_DOC) --measured $(LATENCY_MEASURED)
+
+# the check must fail on every bound made one cycle tighter in a copy of the table
+latency-check-selftest:
+	@test -f $(LATENCY_MEASURED) || $(MAKE) --no-print-directory port-compare
+	python3 scripts/latency_check.py --doc $(LATENCY_DOC) --measured $(LATENCY_MEASURED) \
+	    --selftest $(COMPARE_DIR)/latency_selftest
