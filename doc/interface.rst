@@ -233,10 +233,10 @@ Latency
 -------
 
 A lane walks a block only once its last beat has arrived, so the first
-result beat of a block follows its last coefficient beat. The latency of a
-block is the number of rising edges of ``clk`` from the edge at which its
-last beat is taken to the first edge at which ``res_valid`` is high with the
-block's first result beat.
+result beat of a block follows its last coefficient beat. A block has a
+latency of L cycles when its last beat is taken at a rising edge k of
+``clk`` and ``res_valid`` is first high with its first result beat at edge
+k + L.
 
 A block is unloaded when all of its N/2 beats are sent, when every result
 beat of every earlier block has been taken by the edge that takes its first
