@@ -520,9 +520,9 @@ def main():
                 found.append(difference)
             totals[stream] += compared
         counts = ", ".join(f"{stream} {len(streams['new'][stream])}" for stream in STREAMS)
-        cuts = ", ".join(f"{count} {stream}" for stream, count in uncompared.items() if count)
+        cuts = ", ".join(f"{stream} {count}" for stream, count in uncompared.items() if count)
         if cuts:
-            counts += f" ({cuts} beats cut by core resets on one side only)"
+            counts += f"; beats cut by core resets on one side only: {cuts}"
         if not any(streams["new"][stream] for stream in ("coef", "res")):
             say(f"FAIL {name}: no beat was taken on either bus")
             failed = True
