@@ -30,7 +30,7 @@ export DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_NAMES MACRO_LEF MACRO_LIB 
 export DONT_USE_CELLS TIE_CELLS SDC_FILE RTL_FILES THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN MACRO_GRID MACRO_HALO COST_CHANNEL COEFFICIENT_CHANNEL
 export CENTRE_COLUMN SURVIVOR_CHANNEL SURVIVOR_OFFSET PIN_LAYER TAP_CELL TAP_DISTANCE
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY ACS_REGION_DENSITY PNR_DONT_USE SCAN_FLOP SCAN_CHAINS SCAN_BAND ASYNC_INPUTS
 export SCAN_TAIL_BUFFER SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_UNIT_GROUPS SPARE_MARGIN SPARE_REACH_X SPARE_REACH_Y
 export LAYOUT_THREADS SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW ROUTE_TIME_LIMIT FILL_CELLS
 export FINAL_SOURCE
@@ -98,7 +98,7 @@ place: floorplan
 	@$(call FLOW_STAGE,place,3_place) \
 	    --in flow/place.tcl flow/scan_stitch.tcl $(LOAD_INPUTS) $(SLOW_VIEWS) $(call hooks,place_reports) \
 	        $(RESULTS_DIR)/2_floorplan.odb \
-	    --env $(SLOW_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS THREADS PNR_DONT_USE PLACE_DENSITY \
+	    --env $(SLOW_VIEW_VARS) $(LOAD_VARS) FLOW_HOOKS THREADS PNR_DONT_USE PLACE_DENSITY ACS_REGION_DENSITY \
 	        SCAN_CHAINS SCAN_BAND ASYNC_INPUTS \
 	    --out $(call stage_results,3_place) \
 	    -- $(PNR) flow/place.tcl
@@ -254,15 +254,24 @@ acs-proof:
 	@mkdir -p $(ACS_DIR)
 	@$(ACS_PROOF_JOB) $(ACS_REFERENCE) $(ACS_DIR)/proof 2>&1 | tee $(ACS_DIR)/proof.log; exit $${PIPESTATUS[0]}
 
-# The compare on metric sums alone, without the saturation term of the state
-# 1 total, must fail: it takes state 1 where both totals saturate.
+# Two changed ACS copies must fail the proof: the compare on metric sums
+# alone, without the saturation term of the state 1 total (design review,
+# S2), and the end-at-MAX test against MAX less 4, which the bench passes
+# (sign-off's mutant 21).
+ACS_BAD_PATCHES := tests/cases/acs/no_reach.patch tests/cases/acs/end_max_bit2.patch
+
 acs-proof-selftest:
 	@mkdir -p $(ACS_DIR)
-	@$(ACS_PROOF_JOB) $(ACS_REFERENCE) $(ACS_DIR)/selftest tests/cases/acs/no_reach.patch > $(ACS_DIR)/selftest.log 2>&1; \
-	status=$$?; tail -3 $(ACS_DIR)/selftest.log; \
-	if [ $$status -eq 1 ] && grep -q "^acs-proof: FAIL the candidate differs" $(ACS_DIR)/selftest.log; then \
-	    echo "acs-proof-selftest: the ACS without its saturation term was refused"; \
-	else echo "acs-proof-selftest: FAIL the changed ACS was not refused (exit $$status)"; exit 1; fi
+	@missed=0; \
+	for patch in $(ACS_BAD_PATCHES); do \
+	    name=$$(basename $$patch .patch); \
+	    $(ACS_PROOF_JOB) $(ACS_REFERENCE) $(ACS_DIR)/selftest_$$name $$patch > $(ACS_DIR)/selftest_$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "^acs-proof: FAIL the candidate differs" $(ACS_DIR)/selftest_$$name.log; then \
+	        echo "acs-proof-selftest: $$name refused"; \
+	    else echo "acs-proof-selftest: FAIL $$name was not refused (exit $$status)"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0
 
 # the trellis synthesized alone at the clock, release 1.3's and the current
 TRELLIS_FILES := rtl/rdoq_pkg.sv rtl/rdoq_trellis_acs.sv rtl/rdoq_trellis.sv

@@ -52,6 +52,8 @@ MAX_ROUTING_LAYER := M7
 # placement
 # Layout may resize scan flops but never brings back plain ones.
 PLACE_DENSITY := 0.5
+# Each lane's ACS is kept in a square at this density of its own cells.
+ACS_REGION_DENSITY := 0.6
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 
 # scan

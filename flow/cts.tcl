@@ -17,6 +17,40 @@ foreach macro [flow::macros] {
     $iterm disconnect
 }
 
+# put each bank's clock gate at its bank
+# A gate that clocks only registers goes to their centre, so that its gated
+# net stays short. The lane gates, which clock other gates, stay where the
+# placement put them: moved to the centre of a whole lane, they drew the
+# tree away from the SRAM clock taps.
+set moved 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match ICG* [[$load getMaster] getName]]} {
+            set loads 0
+            break
+        }
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    if {$loads == 0} continue
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved
+}
+detailed_placement
+puts "clock gates: $moved of $gates moved to the centre of the registers they clock"
+
 # build the trees
 # Clock wires are estimated on M5, where the router puts the trunks.
 set_wire_rc -clock -layer [flow::env CLOCK_WIRE_LAYER]
@@ -53,6 +87,13 @@ proc register_leaf {net} {
 # 68.9 ps at SS.
 set sram_clock_lift 1
 set index 0
+
+# The tree builder sized each trunk for the loads that it saw. A tap one
+# level up can be a BUFx4 whose twin drove the SRAM's clock pin at 88 ps,
+# and a BUFx4 trunk that fed two SRAM buffers read 62 ps at global route,
+# so every SRAM buffer and the driver of its trunk are the root buffer.
+set sram_buffer [[ord::get_db] findMaster [flow::env CTS_ROOT_BUFFER]]
+set strengthened 0
 foreach {macro net} $sram_clocks {
     set pin [[$macro findITerm clk] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -81,7 +122,7 @@ foreach {macro net} $sram_clocks {
     }
     set input [flow::single_input $tap]
     set parent [[$tap findITerm $input] getNet]
-    set buffer [odb::dbInst_create $block [$tap getMaster] sram_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
     set leaf [odb::dbNet_create $block sram_clock_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm $input] connect $parent
@@ -89,12 +130,18 @@ foreach {macro net} $sram_clocks {
         if {[$iterm isOutputSignal]} { $iterm connect $leaf }
     }
     [$macro findITerm clk] connect $leaf
+    set trunk_driver [flow::net_driver $parent]
+    if {$trunk_driver ne "" && [$trunk_driver getMaster] ne $sram_buffer && [flow::single_input $trunk_driver] ne ""} {
+        $trunk_driver swapMaster $sram_buffer
+        incr strengthened
+    }
     $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "sram clock: %s on %s beside %s, fed from the input of %s, %.1f um from the pin" [$macro getName] \
         [$buffer getName] [$nearest getName] [$tap getName] [$block dbuToMicrons $nearest_distance]]
     incr index
 }
+puts "sram clock: $strengthened trunk drivers strengthened"
 global_connect
 detailed_placement
 report_clock_skew -digits 1

@@ -11,6 +11,68 @@ global_placement -density $density
 source flow/scan_stitch.tcl
 flow::check_constraints
 
+# gather each lane's ACS
+# The ACS cone is the fan-in of a lane's path-metric registers back to the
+# registers that feed it, those included. It holds the trellis loop, so it
+# goes to SLVT, and it is kept in a square around where the first placement
+# put it, at ACS_REGION_DENSITY, so that its wires stay short.
+set block [ord::get_db_block]
+set acs_density [flow::env ACS_REGION_DENSITY]
+set lanes {}
+foreach pin [get_pins -hierarchical *u_trellis.path_metric_*/D] {
+    regexp {^(.*)\.u_trellis\.path_metric_} [get_full_name $pin] -> lane
+    dict lappend lanes $lane $pin
+}
+if {[dict size $lanes] == 0} {
+    flow::fail "no path-metric registers"
+}
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set site_width [[$row getSite] getWidth]
+set core [$block getCoreArea]
+set swapped 0
+dict for {lane pins} $lanes {
+    set cone {}
+    foreach cell [get_fanin -to $pins -flat -only_cells] {
+        lappend cone [sta::sta_to_db_inst $cell]
+    }
+    set area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cone {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set half [expr {sqrt($area / $acs_density) / 2}]
+    set centre_x [expr {$sum_x / [llength $cone]}]
+    set centre_y [expr {$sum_y / [llength $cone]}]
+    set x0 [expr {max([$core xMin], int(($centre_x - $half) / $site_width) * $site_width)}]
+    set y0 [expr {max([$core yMin], int(($centre_y - $half) / $row_height) * $row_height)}]
+    set x1 [expr {min([$core xMax], $x0 + int(2 * $half / $site_width + 1) * $site_width)}]
+    set y1 [expr {min([$core yMax], $y0 + int(2 * $half / $row_height + 1) * $row_height)}]
+    set region [odb::dbRegion_create $block "acs_[regsub -all {[^A-Za-z0-9]+} $lane _]"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+
+    # move the cone to SLVT
+    foreach inst $cone {
+        $region addInst $inst
+        set name [[$inst getMaster] getName]
+        if {![regsub {_L$} $name _SL twin]} continue
+        set master [[ord::get_db] findMaster $twin]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        incr swapped
+    }
+    puts [format "acs: %s, %d cells in %.1f x %.1f um at (%.1f, %.1f)" $lane [llength $cone] \
+        [$block dbuToMicrons [expr {$x1 - $x0}]] [$block dbuToMicrons [expr {$y1 - $y0}]] \
+        [$block dbuToMicrons $x0] [$block dbuToMicrons $y0]]
+}
+puts "acs: $swapped cells moved to SLVT"
+
 # buffer ports
 # Every switching port gets its own buffer, the scan outputs included.
 buffer_ports -inputs -outputs
@@ -25,6 +87,18 @@ global_connect
 detailed_placement
 check_placement
 flow::check_macros
+
+# count the ACS cells that stayed in their regions
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set inside 0
+    set members [$region getRegionInsts]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { incr inside }
+    }
+    puts "acs: [$region getName] holds $inside of its [llength $members] cells"
+}
 flow::check_supplies
 
 flow::report_timing 3_place
