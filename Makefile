@@ -320,7 +320,7 @@ pnr-script:
 
 # continuous integration: every step runs, and the summary line counts them
 CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest power-window-selftest port-compare-selftest \
-    latency-check latency-check-selftest \
+    latency-check latency-check-selftest acs-proof acs-proof-selftest \
     function place flow-checks check-spares-placed spares-rule-selftest
 
 .PHONY: ci $(CI_STEPS)

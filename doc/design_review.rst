@@ -337,3 +337,48 @@ itself. Rows H1 to H4 are the hazards of the changes that were made.
      - low
      - Each gated bank has an RTL assertion that its gated clock is high only while its clock is high (``gate_follows_clock``), which fails on that mutant in the ``workload`` and ``ring_wrap`` runs when it is applied to the RTL by hand. Sign-off draws its mutants on a netlist of the RTL without assertions, so the survivor stays, and it is listed.
      - sign-off's mutant check (survivor listed, the check passes at 29 of 30); the assertion seen to fail on the mutated RTL
+
+Findings of the release 1.4 plan review
+---------------------------------------
+
+The plan of the 1.0 GHz speed grade (the ACS with its terms a stage ahead,
+stages only where a path asks for them, the same function and register
+map) was read for faults in ordinary operation, at limits and mode changes,
+and against the budgets, with release 1.3's RTL traced by hand. H4 above
+stays open: the same inverted gate clock survives the release 1.4 draw as
+survivor 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A descriptor-queue entry enable registered a cycle ahead is captured in the cycle before a push, in which an idle lane whose gate is shut has no clock edge. The entry stays shut, the walk reads a stale descriptor, and every first block after a reset hits it.
+     - high
+     - The queue entry enables stay combinational. Release 1.4 registers no gate enable and changes nothing in the queue.
+     - every bench run (each begins with idle lanes, and 14 blocks of six runs start with the block empty, ``make latency-check``); ``make port-compare`` equal to release 1.3 in all 12 runs; sign-off's mutants on the new RTL (28 of 30, control 20 of 20, no survivor in an enable)
+   * - S2
+     - With both metrics at MAX, ``branch_0 = 5``, ``branch_1 = 0`` and the end at MAX, release 1.3 takes state 0 (both totals saturate to MAX, lowest option on a tie). A compare on metric differences alone takes state 1.
+     - high
+     - The saturation terms stay: ``P(1) + branch_1 >= MAX`` in the ACS, and an end gap of MAX where the end is MAX, which stands for the registered end-at-MAX test. The sums and their saturation stay in the loop.
+     - ``make acs-proof``: the ACS with its terms equals release 1.3's over all 185 input bits; its self-test refuses the copy without the first term and sign-off's surviving mutant 21; the trellis synthesized alone at 1.0 ns (``make acs-timing``)
+   * - S3
+     - Release 1.3's power scaled by the clock plus 10% is used up by the stages that the plan could add (about 1,180 always-clocked flops) before SLVT leakage and hold buffers.
+     - medium
+     - The goal is release 1.3's goal value, 24.872 mW. No stage was added outside the ACS's terms, which replace the registered end and start values.
+     - sign-off's power and goals checks in the sustained window at 1.0 GHz (runs/layout14.rst)
+   * - S4
+     - The worst path outside the loop runs from the branch-metric registers into the path metrics, where no stage can reach.
+     - medium
+     - The ACS's branch-only terms are formed a stage ahead, so every path into the path metrics compares on two or three operands. The loop check times the ACS term registers beside the loop.
+     - the baseline at 1.0 GHz (runs/speed_baseline.rst: loop -60.7 ps, branch registers -64.6 ps, traceback product -70.6 ps); ``make check-loop`` on the new layout
+   * - S5
+     - Added stages move the cycle in which the update window opens, so STATUS polls differ in number and a transfer-by-transfer comparison with release 1.3 fails on a correct design. Different clock periods also move every crossing.
+     - medium
+     - Both RTLs at one ``clk`` period; the coefficient and result streams and every APB transfer but STATUS reads compared exactly, STATUS as its ordered list of distinct values.
+     - ``make port-compare`` (12 runs, 0 differences); its self-test: a STATUS change that the bench passes differs in all 12 runs, and a copy with a trellis stage and a later window passes

@@ -83,7 +83,7 @@ Clocks and resets
      - rate or minimum length
    * - ``clk``
      - core clock, rising edge
-     - 900 MHz (1,111 ps)
+     - 1.0 GHz (1,000 ps) from release 1.4; 900 MHz (1,111 ps) up to release 1.3
    * - ``pclk``
      - APB clock, rising edge, asynchronous to ``clk``
      - 100 MHz (10 ns)

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 900 MHz (1.111 ns)
+     - core clock, 1.0 GHz (1.000 ns); 900 MHz (1.111 ns) up to release 1.3
    * - ``rst_n``
      - in
      - 1
@@ -275,7 +275,8 @@ the interrupting beat.
      - 1053
      - 1053
 
-The figures are in cycles of ``clk`` and hold for release 1.3. An
+The figures are in cycles of ``clk`` and hold for releases 1.3 and 1.4:
+the faster clock of release 1.4 added no pipeline stage. An
 unloaded block of N coefficients waits N + 29 cycles, one for each position
 that the lane walks and 29 for the pipeline from the coefficient bus to the
 result bus.

@@ -6,8 +6,9 @@ takes quantized blocks of 4x4 to 32x32 coefficients from the
 transform-quantization partition, walks each block in reverse scan order
 with a two-state trellis, and returns the chosen levels, their dequantized
 values and the new end of block, in the order in which the blocks arrived.
-It is one flat ASAP7 hard macro clocked at 900 MHz at the slow corner
-(SS, 0.63 V, 100 C). Two lanes work side by side, each on whole blocks.
+It is one flat ASAP7 hard macro clocked at 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C), the faster speed grade of release 1.4; releases 1.0
+to 1.3 ran at 900 MHz with the same function. Two lanes work side by side, each on whole blocks.
 A cost generator turns each frame's token probabilities, written over
 APB, into the token costs that the lanes read.
 
@@ -370,6 +371,45 @@ survivor rows only at the end of each traceback costs a tenth.
 The result buffer must be deeper than the traceback pipeline by the
 credit return, or the traceback stalls on its own buffer.
 
+Trellis step
+~~~~~~~~~~~~
+
+A step must close in one cycle, because the next path metric is the
+saturated sum that the step chooses. The last stage of the branch-metric
+pipeline therefore forms, for each state, every term of the step that
+depends on the branches alone, and registers it with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - branch 0 and branch 1
+     - ``D_(k-1)(c_a) + S(R(a, b))`` for b = 0 and 1 (25 bits, never saturated)
+   * - branch gap
+     - branch 1 less branch 0
+   * - end gap b
+     - the end option less branch b, or MAX where the end option is MAX
+   * - late value
+     - the start value in a start cycle, else the end option
+
+The distortion is common to both branches and the end option, so it drops
+out of every difference, and each term takes one adder of the stage's own
+operands. The ACS then compares on two or three operands. State 0 is no
+worse than state 1 when ``P(1) - P(0) + gap >= 0`` or
+``P(1) + branch 1 >= MAX``, because ``sat(x) <= sat(y)`` holds exactly when
+``x <= y`` or ``y >= MAX``. State b is no worse than the end when
+``P(b) <= end gap b``; a total that reaches MAX is no better than an end of
+MAX, which an end gap of MAX covers. The select is one-hot over the two
+saturated totals and the late value, and a start cycle forces the late
+value, so the start is loaded without a select of its own.
+
+``make acs-proof`` proves the ACS with these terms equal to release 1.3's
+ACS, start load included, for every value of its 185 input bits. Its
+self-test refuses a copy without the second condition above, which takes
+state 1 where both totals saturate, and a copy whose end test compares
+against MAX less 4.
+
 The descriptor queue depth D is set by the cycle model
 (``model/cycle_model.py``) on the sustained workload and on the sequence of
 one 32x32 block followed by 64 4x4 blocks, and is 64. The sequence sets
@@ -711,11 +751,22 @@ still held by its lane or in the output buffer.
 Timing
 ------
 
-The slow corner is SS, 0.63 V, 100 C, and hold is met at SS and FF. Setup
+The core clock runs at 1.0 GHz (1,000 ps) at the slow corner, SS, 0.63 V,
+100 C, and hold is met at SS and FF. Setup
 uncertainty is 33 ps on ``clk`` and 300 ps on ``pclk``, hold uncertainty
 10 ps, and the on-chip variation derate 5% early and late on cells and
 nets (10% on the SRAMs, which have a typical view only). Port delays are
 445 ps on the coefficient and result buses and 5.0 ns on APB, counted from
-the mean clock arrival at the port registers. LVT is the base cell
-flavour; SLVT is used on the loop and the worst paths, at most 25% of the
-cells.
+the mean clock arrival at the port registers. An external delay is the
+neighbour's clock-to-output and wire, which does not shrink with the
+period, so the block's own share of a bus path is 1,000 - 445 - 33 =
+522 ps (633 ps at 900 MHz). LVT is the base cell flavour; SLVT is used on
+the loop and the worst paths, at most 25% of the cells. Each lane's ACS
+cone, the fan-in of its path-metric registers back to the registers that
+feed it, is SLVT and placed in a region of its own.
+
+Synthesis keeps no margin of its own and its estimate has no clock skew,
+so it builds for a late derate of 10%, 5% over the layout's. At 1,000 ps
+the rate products, the dequantization products and the ACS then close in
+one cycle each, and no pipeline stage was added for the faster clock, so
+the latency and throughput are release 1.3's.

@@ -18,7 +18,8 @@ fixed seeds. The generator rewrites the same files each time, so a second
 run leaves ``git diff`` empty. Run it again whenever the model changes.
 
 The sign-off command builds the bench in Verilator and runs each entry of
-``design.json`` from the project's root, with ``+period_ns=1.111`` added:
+``design.json`` from the project's root, with ``+period_ns=1.000`` added
+(1.111 up to release 1.3):
 
 .. code-block:: sh
 
@@ -27,7 +28,7 @@ The sign-off command builds the bench in Verilator and runs each entry of
 You can also build the bench by hand with ``verilator --binary --timing``
 from the RTL files of ``design.json``, the SRAM models in ``tb/models/``, a
 behavioural model of the kit's clock gate cell and ``tb/rdoq_tb.sv``, then
-run ``rdoq_tb +test=NAME +period_ns=1.111`` from the project's root. Three
+run ``rdoq_tb +test=NAME +period_ns=1.000`` from the project's root. Three
 more plusargs help while you debug: ``+trace`` prints every beat and
 result taken, ``+max_failures=N`` lets a run go on after a failure, and
 ``+cases=DIR`` reads the case files from another folder.
@@ -255,7 +256,8 @@ Not covered
   runs on have the chains stitched.
 - The clock gates and the SRAM ports are seen only through the results.
   The RTL's own assertions cover them.
-- ``+period_ns`` other than 1.111 and ``pclk`` other than 10.003 ns.
+- ``+period_ns`` other than 1.000 and 1.111, and ``pclk`` other than
+  10.003 ns.
 - No netlist has been run yet. The runs were repeated on the RTL from
   three random initial states of the design and the bench, with the
   RTL's assertions off, and gave the same results.

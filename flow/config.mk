@@ -99,7 +99,10 @@ export HOLD_CELLS := HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 CLOCK_WIRE_LAYER := M5
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-CTS_MAX_SKEW := 40
+# At 40 ps the tree of layout-14 read 31.3 ps of skew at sign-off; at 20 ps
+# it read 26.5 ps with 77 fewer hold buffers, for 60 ps more insertion delay
+# and 6 ps of setup slack.
+CTS_MAX_SKEW := 20
 # The tree builder aims this slew at the register clock pins only. At 60 ps
 # the routed trunk nets reached 69 ps at SS, over the clock-path limit of the
 # constraints. At 55 ps a trunk that also feeds two SRAM clock buffers read

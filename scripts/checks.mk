@@ -144,7 +144,7 @@ signoff:
 	echo "signoff: reading the views back"; \
 	$(MAKE) --no-print-directory handoff-check $(SIGNOFF_VIEWS) || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory handoff-selftest $(SIGNOFF_VIEWS) || failed="$$failed handoff-selftest"; \
-	echo "signoff: comparing the abstract's pins and the pin order with release 1.2's"; \
+	echo "signoff: comparing the abstract's pins and the pin order with release 1.3's"; \
 	$(MAKE) --no-print-directory handoff-compare || failed="$$failed handoff-compare"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
@@ -182,6 +182,10 @@ checks-selftest: cell-models
 	expect loop_period_500ps "FAIL [1-9][0-9]* pairs without positive slack" \
 	    env LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_EXTRA=$(CASES)/loop_period_500ps.tcl \
 	    LOOP_REPORT=$(SELFTEST_DIR)/loop_period_500ps.rpt \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/loop_timing.tcl; \
+	expect loop_terms_late "FAIL [1-9][0-9]* paths from the ACS term registers without positive slack" \
+	    env LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_EXTRA=$(CASES)/loop_terms_late.tcl \
+	    LOOP_REPORT=$(SELFTEST_DIR)/loop_terms_late.rpt \
 	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/loop_timing.tcl; \
 	expect loop_multicycle "FAIL .*, [1-9][0-9]* under exceptions" \
 	    env LOOP_DESIGN=$(CHECK_DEF) LOOP_SPEF=$(CHECK_SPEF) LOOP_EXTRA=$(CASES)/loop_multicycle.tcl \

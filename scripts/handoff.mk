@@ -169,8 +169,8 @@ handoff-selftest:
 # HANDOFF_REFERENCE_LAYOUT the SHA-256 of the final DEF that its manifest
 # must record. A metal-only ECO compares the whole abstract instead
 # (HANDOFF_COMPARE_FLAGS empty).
-HANDOFF_REFERENCE ?= tests/reference/release12
-HANDOFF_REFERENCE_LAYOUT ?= 523f7da5a03f057a3a1d7508199081893bce776cd6254e855305c34da56bbc3d
+HANDOFF_REFERENCE ?= tests/reference/release13
+HANDOFF_REFERENCE_LAYOUT ?= fe24379061fa72be3a09062ac1cad3c83d82c004c251d38197f3fc6afe0bb6e8
 HANDOFF_COMPARE_FLAGS ?= --pins-only
 handoff_compare = python3 scripts/handoff_compare.py --lef $(1) --pins $(2) --reference $(HANDOFF_REFERENCE) \
     $(if $(HANDOFF_REFERENCE_LAYOUT),--reference-layout $(HANDOFF_REFERENCE_LAYOUT)) $(HANDOFF_COMPARE_FLAGS)

@@ -166,9 +166,40 @@ set summary "[llength $loop] registers, [dict size $plain] register pairs, worst
 puts "loop_timing: $summary"
 puts "loop_timing: worst path from [lindex $worst_pair 0] to [lindex $worst_pair 1]"
 
+# time the ACS term registers into the path metrics
+# These paths leave the loop's own registers out, but end in the same ACS,
+# so they are judged beside it.
+set terms {}
+foreach cell [all_registers -cells] {
+    if {[string match *u_branch_metric.out_terms_* [get_full_name $cell]]} { lappend terms $cell }
+}
+set metric_pins {}
+foreach pin $data_pins {
+    if {[string match *path_metric_* [get_full_name $pin]]} { lappend metric_pins $pin }
+}
+if {[llength $terms] == 0 || [llength $metric_pins] == 0} {
+    fail "no ACS term registers or no path-metric data pins"
+}
+set term_ends [find_timing_paths -from $terms -to $metric_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+set term_worst ""
+set term_failing 0
+set term_untimed 0
+foreach path_end $term_ends {
+    if {[$path_end is_unconstrained]} { incr term_untimed; continue }
+    set slack [sta::format_time [$path_end slack] 1]
+    if {$term_worst eq "" || $slack < $term_worst} { set term_worst $slack }
+    if {$slack <= 0} { incr term_failing }
+}
+if {$term_worst eq ""} {
+    fail "no timed path from the ACS term registers to the path metrics"
+}
+set term_summary "ACS term registers: [llength $terms] registers into [llength $term_ends] path-metric data pins, worst slack $term_worst ps, $term_failing failing, $term_untimed untimed"
+puts "loop_timing: $term_summary"
+
 # write the report
 set out [open $report w]
-puts $out "$summary\n"
+puts $out "$summary"
+puts $out "$term_summary\n"
 close $out
 report_checks -path_delay max -from $loop -to $data_pins -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 set rows {}
@@ -185,5 +216,8 @@ puts "loop_timing: report in $report"
 
 if {$failing || [llength $excepted] || $unconstrained} {
     fail "$failing pairs without positive slack, [llength $excepted] under exceptions, $unconstrained untimed"
+}
+if {$term_failing || $term_untimed} {
+    fail "$term_failing paths from the ACS term registers without positive slack, $term_untimed untimed"
 }
 puts "loop_timing: pass"

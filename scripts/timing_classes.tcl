@@ -80,6 +80,7 @@ foreach class $classes {
 
 # sort every failing endpoint by its worst path
 set units {}
+set unit_worst {}
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 puts "timing_classes: [llength $ends] failing endpoints"
 foreach path_end $ends {
@@ -90,7 +91,11 @@ foreach path_end $ends {
     set slack [$path_end slack]
     set unit [regsub {\.[^.]*$} [regsub -all {\[[0-9]+\]} [get_full_name [$end_pin instance]] {[*]}] {}]
     if {[$end_pin is_top_level_port]} { set unit ports }
-    dict incr units "$class $unit"
+    set key [list $class $unit]
+    dict incr units $key
+    if {![dict exists $unit_worst $key] || $slack < [lindex [dict get $unit_worst $key] 0]} {
+        dict set unit_worst $key [list $slack [get_full_name $start_pin] [get_full_name $end_pin]]
+    }
     incr count($class)
     set tns($class) [expr {$tns($class) + $slack}]
     if {$worst($class) eq "" || $slack < $worst($class)} {
@@ -110,17 +115,17 @@ foreach class $classes {
 set total [llength $ends]
 puts $out [format "%-18s %10d" all $total]
 puts $out "\nfailing endpoints by class and unit"
+puts $out [format "%-18s %-44s %10s %10s" class unit endpoints "WNS (ps)"]
 foreach key [lsort [dict keys $units]] {
-    puts $out [format "%-18s %-50s %6d" {*}$key [dict get $units $key]]
+    puts $out [format "%-18s %-44s %10d %10s" {*}$key [dict get $units $key] [sta::format_time [lindex [dict get $unit_worst $key] 0] 1]]
 }
 close $out
 
-# the worst path of each class, with its stages
-foreach class $classes {
-    if {$worst_path($class) eq ""} continue
-    lassign $worst_path($class) from to
+# the worst path of each class and unit, with its stages
+foreach key [lsort [dict keys $unit_worst]] {
+    lassign [dict get $unit_worst $key] slack from to
     set out [open $report a]
-    puts $out "\n== worst path of class $class"
+    puts $out "\n== worst path of class [lindex $key 0] in [lindex $key 1]"
     close $out
     set from_object [expr {[llength [get_ports -quiet $from]] ? [get_ports $from] : [get_pins $from]}]
     set to_object [expr {[llength [get_ports -quiet $to]] ? [get_ports $to] : [get_pins $to]}]
