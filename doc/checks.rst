@@ -29,7 +29,7 @@ target of its own.
      - netlist
    * - trellis loop
      - ``check-loop``
-     - positive setup slack on every loop path at SS, and no exception on any
+     - positive setup slack on every loop path at SS, and no exception on any; positive slack from the ACS term registers into the path metrics
      - DEF and SPEF
    * - outline and pins
      - ``check-outline``
@@ -166,6 +166,11 @@ its slack.
 
 Case analysis is kept in both passes, since it sets the mode. Hold is left
 to sign-off, which checks it on every path at both corners.
+
+Beside the loop, the check times every path from the ACS term registers
+(``u_branch_metric.out_terms_*``, formed a stage ahead of the ACS) into
+the path-metric registers. These paths end in the same ACS, so they fail
+the check too when one has no positive slack or is untimed.
 
 Outline and pins
 ----------------
@@ -564,6 +569,13 @@ them.
      - pass: 64 groups, 1,216 cells, every register within 29.6 um of a spare of each kind
      - 14 s
 
+On layout-14 (record run of release 1.4, runs/layout14.rst) every check
+passed: the scan shift through 8 chains of 15,818 flops, known outputs
+after reset in all three runs, SLVT 5,196 of 58,011 cells (8.96%), the
+trellis loop at 41.4 ps (10,938 pairs, none under an exception) with the
+600 ACS term registers at 57.1 ps into the 104 path-metric data pins, the
+outline and pins, and the spare cells (64 groups, 1,216 cells).
+
 On layout-13 (record run of release 1.3, runs/layout13.rst) every check
 passed: the scan shift through 8 chains of 15,631 flops (2,221 or 2,216 on
 ``clk``, 89 on ``pclk``), known outputs after reset in all three runs, SLVT
@@ -596,6 +608,9 @@ Bad inputs
    * - ``loop_period_500ps.tcl``: ``clk`` at 500 ps
      - trellis loop
      - pairs without positive slack
+   * - ``loop_terms_late.tcl``: the ACS term registers' clock-to-output set to 800 ps
+     - trellis loop
+     - paths from the ACS term registers without positive slack (104 on layout-14)
    * - ``loop_multicycle.tcl``: two-cycle setup into one path metric register
      - trellis loop
      - pairs under an exception
@@ -772,3 +787,42 @@ Because the new RTL is cycle for cycle equal to release 1.2's at the ports,
 the same window serves the baseline and the new layout.
 ``make power-window-selftest`` passes only if a window one cycle late and
 a log without the probe's line both fail.
+
+ACS proof
+---------
+
+``make acs-proof`` proves the ACS with its terms formed a stage ahead
+equal to release 1.3's ACS. The reference is release 1.3's
+``rdoq_trellis_acs`` (taken from git at dedae05) behind the output stage
+and start load that release 1.3 had, written in
+``tests/cases/acs/acs_step_reference.sv``. The candidate is the current
+``rdoq_acs_terms`` and ``rdoq_trellis_acs`` behind
+``tests/cases/acs/acs_step.sv``. Both take the output stage's operands, a
+start flag and both path metrics (185 bits), and give the option and the
+next metric (28 bits). The equivalence checker proves them equal for every
+input value; only a proof passes. Like the port comparison, the target
+needs the git history that holds dedae05.
+
+``make acs-proof-selftest`` runs the proof on two changed copies of the
+candidate, which must both be refused as different: ``no_reach.patch``
+drops the saturation term of the state 1 total (the failing case of
+design review finding S2), and ``end_max_bit2.patch`` compares the end sum
+against MAX less 4 (sign-off's surviving mutant 21, which the bench
+passes). Both are refused, and the proof passes in about 20 s.
+
+``make acs-timing`` synthesizes the trellis alone at 1,000 ps for release
+1.3's RTL and the current one, for comparison only (tools/README.rst).
+
+Timing by class
+---------------
+
+``make timing-classes`` (``scripts/timing_classes.tcl``) reads a layout
+with sign-off's parasitics of one corner (``CLASS_CORNER``, SS by
+default), takes the worst setup path of every failing endpoint and sorts
+it by class: into a path-metric register from one (the loop), from an ACS
+input register, or from elsewhere; into or out of an SRAM; into a clock
+gate's enable; at a port; and the rest. It reports each class and unit
+with its count, TNS and worst slack, and the worst path of each. It is a
+record, not a check: it read release 1.3's layout at 1.0 GHz for the
+baseline (runs/speed_baseline.rst), where it found sign-off's 350 failing
+endpoints and worst slack.

@@ -652,3 +652,62 @@ segment (17.6 mW without the SRAMs, against 27.6 mW for release 1.2) and
 The static IR drop at the sustained segment's power is 0.77% (5.4 mV),
 against 0.92% for release 1.2 over the whole run, which leaves the core
 2.23% of the 3% limit. The SRAM figures are estimates, as above.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 runs ``clk`` at 1.0 GHz (1,000 ps at SS) with revision 2's
+function and register map (``ID`` 0x5244_0002). Its pins, pin order and
+supply straps equal release 1.3's, so the abstract differs only in its
+obstructions. The latency from a block's last beat to its first result
+beat is release 1.3's in cycles (interface document, section Latency), so
+it is 10% shorter in time. The APB crossing's round trip is unchanged in
+cycles of ``pclk``.
+
+The port budgets stay 445 ps on the buses and 5.0 ns on APB, so the
+block's own share of a bus path falls from 633 to 522 ps. The port timing
+read by ``make handoff-budgets`` from the release 1.4 record run's models
+(same slews and load as above), against release 1.3's:
+
+.. list-table:: Port timing of release 1.4 against release 1.3 (ps)
+   :header-rows: 1
+
+   * - value
+     - release 1.3
+     - release 1.4
+   * - ``clk`` insertion, SS early / late
+     - 226.2 / 309.4
+     - 286.4 / 360.8
+   * - ``clk`` insertion, FF early / late
+     - 147.9 / 187.7
+     - 170.6 / 214.3
+   * - ``pclk`` insertion, SS early / late
+     - 52.8 / 61.0
+     - 57.2 / 67.0
+   * - share of the period at SS, ``coef_*`` inputs / outputs
+     - 408.3 / 402.2
+     - 405.2 / 382.2
+   * - share of the period at SS, ``res_*`` inputs / outputs
+     - 474.0 / 370.4
+     - 418.5 / 371.2
+   * - share of the period at SS, ``apb_*`` inputs / outputs
+     - 568.9 / 181.7
+     - 566.7 / 179.9
+   * - hold at FF, inputs (hold less early insertion), worst
+     - -29.3 (``res_ready``)
+     - -25.8 (``res_ready``)
+   * - hold at FF, outputs (early output less late insertion), worst
+     - 32.2 (``res_*``)
+     - 33.9 (``res_*``)
+
+Every share stays within the 522 and 4,700 ps that the budgets leave. The
+``clk`` tree is about 51 ps longer at SS (late insertion), because the
+tree is built to a skew of 20 ps, and the largest bus share, ``res_ready``
+into the block, is 103.5 ps inside its budget.
+
+The block's power at TT on the workload's sustained segment is 54.3 mW
+(20.6 mW without the SRAMs, against the chip's budget of 24.872 mW and
+17.6 mW for release 1.3 at 900 MHz). The static IR drop at that power,
+with the SRAM power scaled to the clock (2.23 mW each 256x256, 0.67 mW the
+256x64), is 0.81% (5.65 mV), which leaves the core 2.19% of the 3% limit.
+The SRAM figures are estimates, as above.

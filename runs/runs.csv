@@ -14,3 +14,7 @@ layout-11,a0bbadc,final,30.4,0,9.9,0,0,71231,11368,54.6,"SIGNOFF PASS in the rec
 idle-eco,a0bbadc + eco/idle,final (metal ECO on layout-11),28.3,0,9.8,0,0,71231,11368,54.6,"SIGNOFF PASS rdoq_idle in the record run of make signoff (fresh clone of 2b44b3d) and in the release run (fresh clone of 00253d1, 30 passed with record 20/20, same final DEF); sign-off setup +36.2, hold +27.9 SS / +9.9 FF; 7 spares used, 28 nets rerouted, no base cell changed; flow figures read from the DEF (the base reads the same 28.3 / 9.8 that way)",idle_eco.rst
 spares-rule,c1fe3b3 (revision 2),final,58.4,0,10.1,,0,70486,11309,54.5,"not run; spares 1,216 cells in 64 groups placed by the rule, check-spares passes, the rule holds on the placement and 11 moved copies",spare_rule.rst
 layout-13,c260593 (revision 2 with clock-gated banks),final,33.4,0,10.0,0,0,56696,10259,52.8,"SIGNOFF PASS rdoq: 28 passed in the record run of make signoff at c260593 and 29 passed in the release run (fresh clone of dedae05, record 21/21, same final DEF); block_power_mw 17.613 (goal at most 24.872); sign-off setup +40.4, hold +25.4 SS / +8.6 FF, loop +50.3; spares 1,273 cells in 67 groups by the rule; hold buffers 1,554",layout13.rst
+layout-14a,428a6e8 (ACS terms a stage ahead; synthesis margin),final,25.9,0,10.0,0,0,57997,10492,52.9,"sign-off timing at 1.000 ns only: setup +30.0 SS, hold +27.1 SS / +9.5 FF; hold buffers 1,241",layout14.rst
+layout-14b,428a6e8 (with ACS regions and SLVT; bank gates at their banks),global route,27.7,0,8.1,,,,,,"not run; the flow stopped on the clock slew of the survivor SRAM's clock buffer (87.9 ps at SS, limit 60); 14c, with the lane gates left in place, gave the same figures",layout14.rst
+layout-14d,428a6e8 (14b without the gate move),global route,31.1,0,8.2,,,,,,"not run; the flow stopped on the clock slew at an SRAM clock buffer's input (62.2 ps at SS)",layout14.rst
+layout-14e,428a6e8 (14b with BUFx12f SRAM clock buffers and trunk drivers),final,32.3,0,8.5,0,0,58359,10525,53.0,"sign-off timing and clocks at 1.000 ns only: setup +37.4 SS, hold +23.6 SS / +8.3 FF, loop +50.4, ACS term registers +57.2, skew 31.3 ps; block_power_mw 20.279; hold buffers 1,282",layout14.rst
