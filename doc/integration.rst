@@ -700,6 +700,9 @@ read by ``make handoff-budgets`` from the release 1.4 record run's models
      - 32.2 (``res_*``)
      - 33.9 (``res_*``)
 
+The slow model gives ``clk`` a minimum period of 969.4 ps (release 1.3's:
+1,070.8 ps), and the fast model 573.6 ps.
+
 Every share stays within the 522 and 4,700 ps that the budgets leave. The
 ``clk`` tree is about 51 ps longer at SS (late insertion), because the
 tree is built to a skew of 20 ps, and the largest bus share, ``res_ready``

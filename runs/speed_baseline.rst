@@ -104,6 +104,23 @@ Worst paths
   ``path_metric_1[1]``: the same compare with the metrics as start points,
   22 full-adder and majority stages, then the select.
 
+The loop path, shortened (``make timing-classes``, ps)::
+
+    Startpoint: g_lane[1].u_lane.u_trellis.path_metric_1[0]$_DFF_P_
+         4    5.1   26.0   55.2  371.4 ^ ...path_metric_1[0]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+         1    1.9   61.8   31.7  415.6 ^ _066063_/CON (FAx1_ASAP7_75t_SL)
+         ... 7 more full adders, then 13 majority gates in a row ...
+         4    2.9   20.2   30.8 1176.0 v _066297_/Y (MAJx2_ASAP7_75t_SL)
+         2    1.4   21.8   14.3 1223.2 ^ _066539_/Y (NOR2x1_ASAP7_75t_SL)
+        10    6.3   42.9   42.2 1265.4 ^ _084033_/Y (AND3x2_ASAP7_75t_SL)
+         1    0.8   24.3   10.1 1326.1 v _084038_/Y (AOI21x1_ASAP7_75t_SL)
+                                 1326.2   data arrival time
+                                 1265.5   data required time
+                                  -60.7   slack (VIOLATED)
+
+The compare's carry runs bit by bit through the adder and majority cells,
+and the select's enable (the AND3 with 10 loads) comes after it.
+
 The plan expected the two ACS classes to be the worst, at about -61 and
 -71 ps (design review, S4). The loop is -60.7 ps as expected. The branch
 register paths are -64.6 ps, not -71, and the worst path of the layout is
