@@ -18,3 +18,4 @@ layout-14a,428a6e8 (ACS terms a stage ahead; synthesis margin),final,25.9,0,10.0
 layout-14b,428a6e8 (with ACS regions and SLVT; bank gates at their banks),global route,27.7,0,8.1,,,,,,"not run; the flow stopped on the clock slew of the survivor SRAM's clock buffer (87.9 ps at SS, limit 60); 14c, with the lane gates left in place, gave the same figures",layout14.rst
 layout-14d,428a6e8 (14b without the gate move),global route,31.1,0,8.2,,,,,,"not run; the flow stopped on the clock slew at an SRAM clock buffer's input (62.2 ps at SS)",layout14.rst
 layout-14e,428a6e8 (14b with BUFx12f SRAM clock buffers and trunk drivers),final,32.3,0,8.5,0,0,58359,10525,53.0,"sign-off timing and clocks at 1.000 ns only: setup +37.4 SS, hold +23.6 SS / +8.3 FF, loop +50.4, ACS term registers +57.2, skew 31.3 ps; block_power_mw 20.279; hold buffers 1,282",layout14.rst
+layout-14,428a6e8 (ACS terms a stage ahead; ACS regions and SLVT; bank gates at their banks; skew bound 20 ps),final,22.4,0,8.2,0,0,58139,10540,53.0,"SIGNOFF PASS rdoq: 28 passed in the record run of make signoff at bd0b156 and 29 passed in the release run (fresh clone of 9831363, record 21/21, same final DEF 9bccd0c7); clk 1.000 ns; sign-off setup +31.2, hold +23.4 SS / +8.0 FF, loop +41.4, ACS term registers +57.1; block_power_mw 20.580 (goal at most 24.872); skew 26.5 ps; hold buffers 1,205; spares 1,216 cells in 64 groups by the rule",layout14.rst
