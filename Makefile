@@ -330,10 +330,10 @@ pnr-script:
 
 # continuous integration: every step runs, and the summary line counts them
 CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest power-window-selftest port-compare-selftest \
-    latency-check latency-check-selftest acs-proof acs-proof-selftest \
+    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case \
     function place flow-checks check-spares-placed spares-rule-selftest
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) end-sums-case
 
 ci:
 	@passed=0; failed=0; \
@@ -350,6 +350,15 @@ model-selftest:
 
 cycle-check:
 	python3 model/cycle_model.py --check
+
+# the saturated-end case, generated again and compared with the committed files
+END_SUMS_DIR := build/cases/end_sums
+
+end-sums-case:
+	@rm -rf $(END_SUMS_DIR)
+	python3 tests/gen_end_sums.py --out $(END_SUMS_DIR)
+	diff -r tests/cases/end_sums $(END_SUMS_DIR)
+	@echo "end-sums-case: the committed case equals the generator's"
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)

@@ -116,3 +116,11 @@ reason = "the response word is loaded when a request starts, no later than the a
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address and every register is a 32-bit word, so bits 1:0 are ignored, as the interface document states for the APB ports"
+
+# The saturated end of the end-of-block sum. The bench's twelve runs are the
+# locked cases, so this case runs as a second bench of the same top, under the
+# name of the saturation run's script and from its own folder.
+[[extra_bench]]
+top = "rdoq_tb"
+files = ["tb/rdoq_tb.sv"]
+plusargs = ["+test=saturation +cases=tests/cases/end_sums"]
