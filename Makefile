@@ -330,10 +330,10 @@ pnr-script:
 
 # continuous integration: every step runs, and the summary line counts them
 CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest power-window-selftest port-compare-selftest \
-    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case \
+    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case extra-bench \
     function place flow-checks check-spares-placed spares-rule-selftest
 
-.PHONY: ci $(CI_STEPS) end-sums-case
+.PHONY: ci $(CI_STEPS) end-sums-case extra-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -359,6 +359,10 @@ end-sums-case:
 	python3 tests/gen_end_sums.py --out $(END_SUMS_DIR)
 	diff -r tests/cases/end_sums $(END_SUMS_DIR)
 	@echo "end-sums-case: the committed case equals the generator's"
+
+# every run of the extra bench on the RTL, in the simulator
+extra-bench: cell-models
+	python3 scripts/extra_bench.py --sim "$(COMPARE_SIM)" --models $(CELL_MODELS) --work build/extra_bench
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)

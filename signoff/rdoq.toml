@@ -124,3 +124,11 @@ reason = "apb_paddr is a byte address and every register is a 32-bit word, so bi
 top = "rdoq_tb"
 files = ["tb/rdoq_tb.sv"]
 plusargs = ["+test=saturation +cases=tests/cases/end_sums"]
+
+# The saturated-end case against the end test of mutant 21, which a release
+# does not draw from the extra bench.
+[[fault]]
+name = "end_test_max_less_4"
+patch = "tests/faults/end_test_max_less_4.patch"
+command = "make extra-bench"
+says = "BENCH FAIL: block 3"
