@@ -6,17 +6,17 @@ takes quantized blocks of 4x4 to 32x32 coefficients from the
 transform-quantization partition, walks each block in reverse scan order
 with a two-state trellis, and returns the chosen levels, their dequantized
 values and the new end of block, in the order in which the blocks arrived.
-It is one flat ASAP7 hard macro clocked at 1.0 GHz at the slow corner
-(SS, 0.63 V, 100 C), the faster speed grade of release 1.4, in a die of at
-most 43,944 um2 (release 1.5); releases 1.0 to 1.3 ran at 900 MHz with the
-same function, and releases 1.0 to 1.4 had a die of 54,930 um2. Two lanes work side by side, each on whole blocks.
-A cost generator turns each frame's token probabilities, written over
-APB, into the token costs that the lanes read.
+Two lanes work side by side, each on whole blocks. A cost generator turns
+each frame's token probabilities, written over APB, into the token costs
+that the lanes read.
 
-The ports, beat layouts, registers, protocols and resets are in the
-interface document. This document gives the function bit for bit, then
-the architecture, memories, clocks, floorplan and timing. The reference
-model (``model/rdoq_model.py``) follows the Function section exactly.
+The block is one flat ASAP7 hard macro, clocked at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C), in a die of 296.406 x 148.23 um. This document
+states revision 2 of the function (``ID`` 0x5244_0002) as release 1.5
+builds it, and the last section, Earlier releases, says how earlier
+releases differed. The ports, beat layouts, registers, protocols and
+resets are in the interface document. The reference model
+(``model/rdoq_model.py``) follows the Function section exactly.
 
 Function
 --------
@@ -418,7 +418,7 @@ it: while the 32x32 block holds the head of the result order, the small
 blocks behind it stay queued, and the two queues must together hold most
 of them. With D = 64 the model gives 0.937 steps per lane per cycle on the
 sustained workload and 0.943 on the sequence (run record Cycle model of
-the lanes).
+the lanes), against the 0.85 that the block must sustain on the workload.
 
 The walk of a lane takes one step a cycle. Consecutive blocks follow each
 other with no bubble: the cycle in which the decision of one block is made
@@ -426,6 +426,31 @@ also starts the next block's path metrics. The trellis loop is the
 26-bit add, the three-way compare and the survivor select; the rates,
 multiplications, distortions and Zsum are computed in the branch-metric
 pipeline ahead of it.
+
+Idle status
+~~~~~~~~~~~
+
+``STATUS.IDLE`` (interface document, section Idle status) is the AND of
+three terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - covers
+   * - distributor: ``head_valid`` and ``spare_valid`` low, ``expect_first`` high
+     - a partial block, a held frame or misplaced-start beat, the update window, a block being padded
+   * - no lane busy
+     - a block from its first beat in the lane to its last result beat taken by the merger
+   * - merger: output buffer empty (``res_valid`` low)
+     - result beats after they leave the lane, under back-pressure too
+
+A block's beat in the distributor's output register is covered by
+``expect_first``, which falls with the first beat and rises only after the
+last, and the lane's queue holds the block from the cycle after its first
+beat, so no cycle of a block falls between the terms. The order FIFO and
+the merger's current block need no term, because each of their blocks is
+still held by its lane or in the output buffer.
 
 Memories
 --------
@@ -541,40 +566,61 @@ hold buffer. K = 8 chains: chains 0 to 6 hold the ``clk`` flops and
 chain 7 the ``pclk`` flops, the spare flops included, and no chain ends on
 a synchronizer's first stage. Each chain ends in a buffer beside its last
 flop, which drives the wire to the scan output, because that flop can sit
-far from the port and its QN also drives logic. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. The
-flow's constraints leave ``scan_en`` free, so that the flow sees the shift
-paths through the clock gates and repairs their hold; only the sign-off
-modes hold it by case analysis.
+far from the port and its QN also drives logic. Where the port path that
+the tree stage keeps from the first stitch holds an odd number of
+inverters, the chain ends in an inverter instead, so that every chain
+inverts by its length alone. In ``shift`` both clocks run at 10 ns with
+``scan_en`` at 1. The flow's constraints leave ``scan_en`` free, so that
+the flow sees the shift paths through the clock gates and repairs their
+hold; only the sign-off modes hold it by case analysis.
 
 Sizing
 ------
 
 The lane count is the parameter ``LANES`` (1 to 3, 2 planned). The bus
 carries two words a cycle, the peak of two lanes, so three lanes cannot
-raise the throughput and one lane halves it. The trial synthesis counts
-cells at each lane count; its run record gives the figures and the
-outline that follows from them.
+raise the throughput and one lane halves it. The trial synthesis counted
+cells at each lane count, and its run record gives the figures.
 
 Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long edge horizontal, that fits the
-chip's slot of 43,944 um2: the die is 296.406 x 148.23 um and the core
-292.086 x 143.91 um, 2.16 um inside it. The utilization of standard cells
-and macros over the core starts at 67%, a consequence of the slot. The
-macros take 17,460 um2 and the placed logic about 10,500 um2, so 53% (the
-900 MHz outline's) would leave about 4,800 um2 for cells. The six 84 um macros stand in
-one row along the north edge, lane 0 to the west and lane 1 to the east as
-mirror images, with the coefficient buffers nearest the centre. Each
-macro's pins are on one vertical edge on M4, so each is mirrored to face
-its pins into a channel that opens south into the lane's logic band. The
-wide registers and selects sit in the channels next to the pins. The
-survivor SRAM sits in the south band at the centre, between the two
-trellises, 4.32 um off the core's south edge, so that 8 um of rows lie
-between its halo and the row's. The APB interface and the cost generator sit in the centre gap
-under the north pins, and the distributor and the merger at the centre of
-the south edge, under the bus pins, which follow the pin order in the
-interface document.
+chip's slot of at most 43,944 um2. The largest such die on the site grid
+is 296.406 x 148.23 um (43,936.3 um2), and the core, 2.16 um inside it on
+every side, is 292.086 x 143.91 um (42,034.1 um2). The margin and the
+macro grid of 2.16 um are multiples of both the row height and the M4
+pitch, so that macro pins land on tracks. The macros take 17,460.2 um2 and
+the placed logic about 10,500 um2, so together they fill about 67% of the
+core, and the floorplan starts at that utilization, a consequence of the
+slot. At 53% the core would leave only about 4,800 um2 for cells.
+
+The six 84 um macros stand in one row along the north edge, lane 0 to the
+west and lane 1 to the east as mirror images. Each macro's pins are on one
+vertical edge on M4, so each is mirrored to face its pins into a channel
+that opens south into the lane's logic band. In each lane, cost SRAM A
+stands at the outer edge and shares a 24 um channel with cost SRAM B, and
+B stands back to back with the coefficient buffer, whose pins face the
+centre. The gap between the two coefficient buffers is 44.54 um, which
+holds their two 12 um channels and a 20 um centre column. The wide
+registers and selects sit in the channels next to the pins. Under the row
+the logic band is 58.32 um deep, and the logic fills about 43% of the
+rows outside the macros and their 2 um halos, so placement runs at a
+density of 0.6.
+
+The survivor SRAM sits in the south band at the centre, between the two
+trellises, facing its own 12 um channel. It stands 4.32 um off the core's
+south edge, so that 8 um of rows lie between its halo and the row's for
+the wires that cross from one lane's half to the other. The APB interface
+and the cost generator sit in the centre gap under the north pins, and the
+distributor and the merger at the centre of the south edge, under the bus
+pins, which follow the pin order in the interface document. The signal
+pins are on M5.
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the
+supply pins are on M9. Static IR drop stays within 3% a rail, with
+2.23 mW for each 256x256 SRAM and 0.67 mW for the 256x64, their power at
+1.0 GHz.
 
 Spare cells
 ~~~~~~~~~~~
@@ -601,10 +647,11 @@ The rule has two steps:
    centre in the shrunk region, nearest the median of one half: the
    western or southern half when the region holds no group yet, and
    otherwise the half whose median lies farthest from the groups inside.
-#. The core is divided into 13 x 6 cells of 25.16 x 26.91 um, the whole
-   number of cells nearest to a pitch of 25.2 x 27 um (``SPARE_PITCH``).
-   Every cell that holds no group centre gets one group at the free site
-   nearest its centre, if the cell has a free site.
+#. The core is divided into the whole number of cells nearest to a pitch
+   of 25.2 x 27 um (``SPARE_PITCH``), which is 12 x 5 cells of
+   24.34 x 28.78 um on the core above. Every cell that holds no group
+   centre gets one group at the free site nearest its centre, if the cell
+   has a free site.
 
 Every step of the rule reads only the placed layout and the settings, so
 the spare check computes the same sites again from the placed DEF. The
@@ -615,20 +662,14 @@ moves a group by at most 0.30 um, well within the margin. If a region
 holds no free site, the spare stage stops and names the unit. The fill
 step depends on the placement only through the cells that the first step
 has already served, so the number of groups stays close to the number of
-cells with room for a group. On the placed layout of revision 2, the rule
-gives 64 groups (16 for the units' regions and 48 to fill), 1,216 cells or
-about 1.7% of the placed cells, as release 1.1 had. With the placement
+cells with room for a group. On layout-15's placement the rule gives 45
+groups (15 for the units' regions and 30 to fill), 855 cells or 1.5% of
+the placed cells, in the spare check of the release run of 99b8f6c. The
+rule's self-test (``make spares-rule-selftest``), run on that placement
 moved by 0.54 or 1.08 um in any direction, mirrored, or scattered by up to
-2.16 um, it gives 62 to 64 groups with two or more in every region
-(``make spares-rule-selftest``). The largest distance from a register to
-the nearest group is about 32 um, which is a few gate delays of wire at
-the slow corner.
-
-Release 1.1 placed its groups on a fixed grid of 21.6 x 24.3 um whose
-origin was fitted to one placement. On revision 2's placement that grid
-leaves the core registers without a group when the cells move 1.08 um
-south, and 114 of the 120 origins on a 2.16 um step leave some region
-short of two groups.
+2.16 um, gives 43 to 45 groups with two or more in every region. The
+largest distance from a register to the nearest group is about 35 um,
+which is a few gate delays of wire at the slow corner.
 
 Each group holds the cells below, 18
 spares and the tie cell that ties their inputs.
@@ -693,14 +734,10 @@ a spare is therefore scannable without a change to the chains: a change
 rewires D and adds loads to QN, which already drives the next scan input.
 A group's flops take the clock domain with the most registers within one
 pitch around its site. A domain that wins no group takes the group nearest
-the centre of its registers. On revision 2's placement, ``spare_62``
-beside the APB slave takes ``pclk`` and the others take ``clk``. A new register that
-must follow a lane's clock gate takes the gate's enable in logic, with the
-``ao22`` as a hold mux.
-
-Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the
-supply pins are on M9. Static IR drop stays within 3% a rail, with 2.0 mW
-for each 256x256 SRAM and 0.6 mW for the 256x64.
+the centre of its registers. On layout-15's placement, ``spare_44``, the
+northernmost group at the centre of the core, takes ``pclk`` and the
+others take ``clk``. A new register that must follow a lane's clock gate
+takes the gate's enable in logic, with the ``ao22`` as a hold mux.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -728,31 +765,9 @@ held as special wiring in a scratch database, the touched nets are routed
 on M2 to M4, and their wiring is spliced into the released DEF, so that
 no other wire moves. A net that lost a pin is routed anew, and a net that
 only gained pins keeps its wires. Setup and hold of the new paths are met
-by the choice of spares, spare buffers and routing alone.
-
-The first such change is revision 2 (``ID`` 0x5244_0002), which adds
-``STATUS.IDLE`` (interface document, section Idle status). ``IDLE`` is the
-AND of three terms, each of which already has a register or a gate in the
-base:
-
-.. list-table::
-   :header-rows: 1
-
-   * - term
-     - covers
-   * - distributor: ``head_valid`` and ``spare_valid`` low, ``expect_first`` high
-     - a partial block, a held frame or misplaced-start beat, the update window, a block being padded
-   * - no lane busy
-     - a block from its first beat in the lane to its last result beat taken by the merger
-   * - merger: output buffer empty (``res_valid`` low)
-     - result beats after they leave the lane, under back-pressure too
-
-A block's beat in the distributor's output register is covered by
-``expect_first``, which falls with the first beat and rises only after the
-last, and the lane's queue holds the block from the cycle after its first
-beat, so no cycle of a block falls between the terms. The order FIFO and
-the merger's current block need no term, because each of their blocks is
-still held by its lane or in the output buffer.
+by the choice of spares, spare buffers and routing alone. Release 1.2
+made revision 2's ``STATUS.IDLE`` (section Idle status) in this way, as
+section Earlier releases states.
 
 Timing
 ------
@@ -761,20 +776,79 @@ The core clock runs at 1.0 GHz (1,000 ps) at the slow corner, SS, 0.63 V,
 100 C, and hold is met at SS and FF. Setup
 uncertainty is 33 ps on ``clk`` and 300 ps on ``pclk``, hold uncertainty
 10 ps, and the on-chip variation derate 5% early and late on cells and
-nets (10% on the SRAMs, which have a typical view only). Port delays are
-445 ps on the coefficient and result buses and 5.0 ns on APB, counted from
-the mean clock arrival at the port registers. An external delay is the
-neighbour's clock-to-output and wire, which does not shrink with the
-period, so the block's own share of a bus path is 1,000 - 445 - 33 =
-522 ps (633 ps at 900 MHz). LVT is the base cell flavour; SLVT is used on
-the loop and the worst paths, at most 25% of the cells. Each lane's ACS
-cone, the fan-in of its path-metric registers back to the registers that
-feed it, is SLVT and placed in a region of its own. Every cell on the
-worst path into an endpoint with less than 50 ps after the first
-placement is SLVT too.
+nets (10% on the SRAMs, which have a typical view only). The transition on
+the clock paths of both clocks is at most 60 ps. Port delays are 445 ps on
+the coefficient and result buses and 5.0 ns on APB, counted from the mean
+clock arrival at the port registers. An external delay is the neighbour's
+clock-to-output and wire, which does not shrink with the period, so the
+block's own share of a bus path is 1,000 - 445 - 33 = 522 ps.
+
+Every path from a path-metric or survivor register to one, and every path
+from the ACS term registers into the path metrics, must have positive
+setup slack at SS with OCV, with no timing exception on it.
+
+LVT is the base cell flavour. SLVT is used on the loop and the worst
+paths, at most 25% of the cells. Each lane's ACS cone, the fan-in of its
+path-metric registers back to the registers that feed it, is SLVT and
+placed in a region of its own. Every cell on the worst path into an
+endpoint with less than 50 ps after the first placement is SLVT too.
 
 Synthesis keeps no margin of its own and its estimate has no clock skew,
 so it builds for a late derate of 10%, 5% over the layout's. At 1,000 ps
 the rate products, the dequantization products and the ACS then close in
-one cycle each, and no pipeline stage was added for the faster clock, so
-the latency and throughput are release 1.3's.
+one cycle each, so the pipeline needs no stage beyond those above, and the
+latency is that of the interface document.
+
+Power
+-----
+
+The block's own power (``power_mw`` less ``macro_power_mw``) at TT, over
+the sustained segment of the workload run, must stay within 24.872 mW,
+the figure that the chip budgets for the block. The segment runs from the
+workload's first beat taken to its last result beat, 96,034.5 to
+136,546.5 ns of the run (40,512 cycles). The SRAMs are left out because
+their Liberty charges clock energy on every edge, whatever the chip enable
+does.
+
+Earlier releases
+----------------
+
+Every release up to 1.4 had the first outline: a die of 331.344 x
+165.78 um (54,930.2 um2) and a core of 327.02 x 161.46 um that started at
+53% utilization. Releases 1.0 to 1.3 ran ``clk`` at 1.111 ns (900 MHz),
+so a bus path left the block 1,111 - 445 - 33 = 633 ps, and the IR-drop
+analysis took 2.0 mW for each 256x256 SRAM and 0.6 mW for the 256x64.
+Their ACS compared the options on differences of three or four operands
+(path metrics, branch metrics and the end option), formed in the step's
+own cycle beside the sums. ``make acs-proof`` proves the ACS above equal
+to that one, as release 1.3 (commit dedae05) holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - release
+     - commit, layout
+     - difference from release 1.5
+   * - 1.0
+     - e142330, layout-9
+     - Revision 1 (``ID`` 0x5244_0001, ``STATUS`` bit 3 reads 0), the RTL of the freeze at a0bbadc. No spare cells and no bank clock gates. The constraints stated no clock-path transition, and each chain's last flop drove the wire to its scan output.
+   * - 1.1
+     - 9d91dd2, layout-11
+     - Release 1.0's RTL with 64 spare groups (1,216 cells) on a fixed grid of 21.6 x 24.3 um whose origin was fitted to one placement. Each chain ended in a buffer, and the clock paths were limited to 60 ps.
+   * - 1.2
+     - 00253d1, a metal-only ECO on layout-11
+     - Revision 2 made in the metal layers alone, with seven spare gates and five rewired base pins. Each term of ``IDLE`` (section Idle status) already had a register or a gate in the base. The sources stayed those of revision 1, and the change was a patch in ``eco/idle``.
+   * - 1.3
+     - dedae05, layout-13
+     - Revision 2 in the sources with the bank clock gates, and spare groups placed by the rule (67 groups, 1,273 cells). The power goal was set here, at 90% of release 1.2's 27.636 mW over the same cycles.
+   * - 1.4
+     - 9831363, layout-14
+     - The function, clock and ACS of release 1.5 in the first outline. The survivor SRAM stood 10.8 um off the core's south edge and placement ran at a density of 0.5. Only the ACS cones went to SLVT after the first placement. Every chain ended in a buffer, and the rule gave 64 groups (1,216 cells) with 13 x 6 fill cells.
+
+On revision 2's placement in the first outline, release 1.1's grid leaves
+the core registers without a group when the cells move 1.08 um south, and
+114 of its 120 origins on a 2.16 um step leave some region short of two
+groups. On layout-15's placement that grid fails as placed, and so do all
+120 origins (the rule's self-test on the placed layout of the release run
+of 99b8f6c).
