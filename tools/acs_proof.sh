@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # ACS proof against an earlier release
 #
-# usage: tools/acs_proof.sh COMMIT WORK_DIR [PATCH]
-# The reference is that commit's ACS behind the output stage and start load
+# usage: tools/acs_proof.sh REFERENCE_DIR WORK_DIR [PATCH]
+# The reference is the ACS of a release's RTL committed in REFERENCE_DIR
+# (tests/reference/, with its MANIFEST) behind the output stage and start load
 # of tests/cases/acs/acs_step_reference.sv; the candidate is the current
 # pre-stage and ACS behind tests/cases/acs/acs_step.sv, with PATCH applied
 # to a copy of the RTL when given. Exit 0 only on a proof.
 set -euo pipefail
 
-commit=$1
+reference=$1
 work=$(realpath -m "$2")
 patch=${3:-}
 root=$(pwd)
@@ -20,14 +21,13 @@ for lib in $SLOW_LIB_FILES; do
     libs+=(--lib "$lib")
 done
 
-# take the reference ACS from git
-echo "acs-proof: reference ACS from $commit"
-if ! git rev-parse --verify --quiet "$commit^{commit}" > /dev/null; then
-    echo "acs-proof: FAIL commit $commit is not in this repository (a shallow clone can lack it)"
-    exit 1
-fi
-git show "$commit:rtl/rdoq_pkg.sv" > "$work/old/rdoq_pkg.sv"
-git show "$commit:rtl/rdoq_trellis_acs.sv" > "$work/old/rdoq_trellis_acs.sv"
+# take the reference ACS from the committed release RTL
+commit=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["commit"][:7])' "$reference/MANIFEST") \
+    || { echo "acs-proof: FAIL cannot read $reference/MANIFEST"; exit 1; }
+echo "acs-proof: reference ACS from $reference (commit $commit)"
+for file in rdoq_pkg.sv rdoq_trellis_acs.sv; do
+    cp "$reference/rtl/$file" "$work/old/$file" || { echo "acs-proof: FAIL $reference lacks rtl/$file"; exit 1; }
+done
 
 # copy the candidate RTL, patched if asked
 cp rtl/rdoq_pkg.sv rtl/rdoq_acs_terms.sv rtl/rdoq_trellis_acs.sv "$work/new/rtl/"
