@@ -257,10 +257,10 @@ equiv-final: finish
 	$(EQUIV_JOB) $(RESULTS_DIR)/6_final.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equiv-final 2>&1 | tee $(LOGS_DIR)/equiv-final.log
 
 # ACS with its pre-stage against release 1.3's, over all inputs
-ACS_REFERENCE ?= dedae05
+ACS_REFERENCE ?= tests/reference/release13_rtl
 ACS_DIR := build/acs
 
-acs-proof:
+acs-proof: reference-rtl-check
 	@mkdir -p $(ACS_DIR)
 	@$(ACS_PROOF_JOB) $(ACS_REFERENCE) $(ACS_DIR)/proof 2>&1 | tee $(ACS_DIR)/proof.log; exit $${PIPESTATUS[0]}
 
@@ -270,7 +270,7 @@ acs-proof:
 # (sign-off's mutant 21).
 ACS_BAD_PATCHES := tests/cases/acs/no_reach.patch tests/cases/acs/end_max_bit2.patch
 
-acs-proof-selftest:
+acs-proof-selftest: reference-rtl-check
 	@mkdir -p $(ACS_DIR)
 	@missed=0; \
 	for patch in $(ACS_BAD_PATCHES); do \
@@ -286,10 +286,9 @@ acs-proof-selftest:
 # the trellis synthesized alone at the clock, release 1.3's and the current
 TRELLIS_FILES := rtl/rdoq_pkg.sv rtl/rdoq_trellis_acs.sv rtl/rdoq_trellis.sv
 
-acs-timing:
-	@mkdir -p $(ACS_DIR)/old
-	@for file in $(TRELLIS_FILES); do git show $(ACS_REFERENCE):$$file > $(ACS_DIR)/old/$$(basename $$file) || exit 1; done
-	$(SYNTH) $(ACS_TIMING_SCRIPT) $(ACS_DIR)/timing_old $(addprefix $(ACS_DIR)/old/,$(notdir $(TRELLIS_FILES))) > $(ACS_DIR)/timing_old.log 2>&1
+acs-timing: reference-rtl-check
+	@mkdir -p $(ACS_DIR)
+	$(SYNTH) $(ACS_TIMING_SCRIPT) $(ACS_DIR)/timing_old $(addprefix $(ACS_REFERENCE)/,$(TRELLIS_FILES)) > $(ACS_DIR)/timing_old.log 2>&1
 	$(SYNTH) $(ACS_TIMING_SCRIPT) $(ACS_DIR)/timing_new rtl/rdoq_pkg.sv rtl/rdoq_trellis_acs.sv rtl/rdoq_trellis.sv > $(ACS_DIR)/timing_new.log 2>&1
 	@for run in old new; do echo "acs-timing: $$run $$(grep -m1 -iE 'slack' $(ACS_DIR)/timing_$$run/paths.rpt)"; done
 

@@ -308,6 +308,28 @@ proves the two equivalent. Both proved on the release 1.2 layouts, and the
 ECO's job failed on a copy of the netlist with one used spare NAND2 made an
 AND2 (runs/idle_eco.rst). ``make signoff`` does not run these targets.
 
+Release 1.3 reference RTL
+-------------------------
+
+The port comparison and the ACS proof compare the current RTL with release
+1.3's, commit dedae05. That RTL is committed in
+``tests/reference/release13_rtl/``, the 25 files that ``design.json`` names
+at that commit, byte for byte, under their own paths (``rtl/``). Its
+``MANIFEST`` gives the full commit, the top, the files in the order of that
+commit's ``design.json``, and each file's SHA-256, size and git blob. The
+folder is written by ``make reference-rtl REFERENCE_COMMIT=dedae05
+REFERENCE_RELEASE=1.3`` (``scripts/reference_rtl.py``), which needs a clone
+that holds the commit. Nothing else reads git, and the files are never
+edited by hand.
+
+``make reference-rtl-check`` holds every file of the folder to the SHA-256
+and size in ``MANIFEST``. It fails on a changed or missing file and on a
+file that ``MANIFEST`` does not name, and it is a prerequisite of
+``port-compare``, ``port-compare-selftest``, ``acs-proof``,
+``acs-proof-selftest`` and ``acs-timing``, so none of them runs on a
+damaged reference. It checks the folders that ``COMPARE_REFERENCE`` and
+``ACS_REFERENCE`` name.
+
 Transfer comparison with release 1.3
 ------------------------------------
 
@@ -319,13 +341,13 @@ what crossed the ports, transfer by transfer. Added pipeline stages change
 the cycle of every transfer, so a comparison cycle by cycle would fail on
 latency alone.
 
-The reference is ``rtl/`` at commit dedae05, release 1.3. The target takes
-it with git, together with that commit's list of files in ``design.json``,
-into ``build/compare/transfer/reference/``. Set ``COMPARE_REFERENCE`` to
-compare with another commit. The target fails with a message when git is
-missing or the commit is not in the clone, which can happen in a shallow
-clone. The new side is the files and include folders that the working
-tree's ``design.json`` names. Both sides run the locked bench
+The reference is release 1.3's RTL as committed in
+``tests/reference/release13_rtl/`` (section Release 1.3 reference RTL),
+simulated in place in the order of its ``MANIFEST``. The target reads no
+git history, so it runs in a shallow clone or an export. Set
+``COMPARE_REFERENCE`` to another folder written by ``make reference-rtl``
+to compare with another release. The new side is the files and include
+folders that the working tree's ``design.json`` names. Both sides run the locked bench
 ``tb/rdoq_tb.sv`` with the SRAM models in ``tb/models/`` and the cell
 models of the scan check (``make cell-models``) in the four-state
 simulator.
@@ -794,16 +816,16 @@ ACS proof
 ---------
 
 ``make acs-proof`` proves the ACS with its terms formed a stage ahead
-equal to release 1.3's ACS. The reference is release 1.3's
-``rdoq_trellis_acs`` (taken from git at dedae05) behind the output stage
-and start load that release 1.3 had, written in
-``tests/cases/acs/acs_step_reference.sv``. The candidate is the current
+equal to release 1.3's ACS. The reference is release 1.3's ``rdoq_pkg``
+and ``rdoq_trellis_acs`` from ``tests/reference/release13_rtl/``
+(``ACS_REFERENCE``) behind the output stage and start load that release
+1.3 had, written in ``tests/cases/acs/acs_step_reference.sv``. The candidate is the current
 ``rdoq_acs_terms`` and ``rdoq_trellis_acs`` behind
 ``tests/cases/acs/acs_step.sv``. Both take the output stage's operands, a
 start flag and both path metrics (185 bits), and give the option and the
 next metric (28 bits). The equivalence checker proves them equal for every
 input value; only a proof passes. Like the port comparison, the target
-needs the git history that holds dedae05.
+reads no git history and runs in a shallow clone.
 
 ``make acs-proof-selftest`` runs the proof on two changed copies of the
 candidate, which must both be refused as different: ``no_reach.patch``
@@ -813,7 +835,8 @@ against MAX less 4 (sign-off's surviving mutant 21, which the bench
 passes). Both are refused, and the proof passes in about 20 s.
 
 ``make acs-timing`` synthesizes the trellis alone at 1,000 ps for release
-1.3's RTL and the current one, for comparison only (tools/README.rst).
+1.3's RTL (the same reference folder) and the current one, for comparison
+only (tools/README.rst).
 
 Timing by class
 ---------------

@@ -1,7 +1,7 @@
 # rdoq transfer comparison and latency check
 
-# release 1.3's RTL
-COMPARE_REFERENCE ?= dedae05
+# release 1.3's RTL, committed with its MANIFEST
+COMPARE_REFERENCE ?= tests/reference/release13_rtl
 
 # the clk period that sign-off gives the bench, the same on both sides
 COMPARE_PERIOD_NS ?= 1.000
@@ -23,17 +23,30 @@ port_compare = python3 scripts/port_compare.py --reference $(COMPARE_REFERENCE) 
 compare_period = @test -n "$(strip $(COMPARE_PERIOD_NS))" || { \
     echo "$@: FAIL COMPARE_PERIOD_NS is empty: give the clk period in ns that sign-off gives the bench"; exit 1; }
 
-.PHONY: port-compare port-compare-selftest latency-check latency-check-selftest
+.PHONY: port-compare port-compare-selftest latency-check latency-check-selftest reference-rtl reference-rtl-check
+
+# copy a release's RTL out of git, in a clone that holds its commit
+reference-rtl:
+	@test -n "$(REFERENCE_COMMIT)" -a -n "$(REFERENCE_RELEASE)" || { \
+	    echo "reference-rtl: give REFERENCE_COMMIT, the release's commit, and REFERENCE_RELEASE"; exit 1; }
+	python3 scripts/reference_rtl.py write --commit $(REFERENCE_COMMIT) --release $(REFERENCE_RELEASE) \
+	    --out tests/reference/release$(subst .,,$(REFERENCE_RELEASE))_rtl
+
+# every reference folder in use must equal its MANIFEST
+reference-rtl-check:
+	@for folder in $(sort $(COMPARE_REFERENCE) $(ACS_REFERENCE)); do \
+	    python3 scripts/reference_rtl.py check $$folder || exit 1; \
+	done
 
 # every bench run on release 1.3 and on the new RTL, transfer by transfer
-port-compare: cell-models
+port-compare: cell-models reference-rtl-check
 	$(compare_period)
 	@mkdir -p $(COMPARE_DIR)
 	$(port_compare) --work $(COMPARE_DIR)/transfer 2>&1 | tee $(COMPARE_DIR)/port_compare.log
 
 # a changed copy of the new RTL must fail with a difference, and one with
 # added stages alone must pass
-port-compare-selftest: cell-models
+port-compare-selftest: cell-models reference-rtl-check
 	$(compare_period)
 	@mkdir -p $(COMPARE_DIR)
 	@log=$(COMPARE_DIR)/port_compare_selftest.log; \

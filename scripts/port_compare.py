@@ -3,14 +3,12 @@
 
 import argparse
 import bisect
-import io
 import json
 import re
 import shlex
 import shutil
 import subprocess
 import sys
-import tarfile
 import threading
 import time
 from concurrent.futures import ThreadPoolExecutor, as_completed
@@ -43,42 +41,18 @@ class CompareError(Exception):
     pass
 
 
-def git(*args):
+def take_reference(folder):
+    """Release RTL committed with its MANIFEST: commit, top, files in order and include folders."""
     try:
-        run = subprocess.run(["git", *args], capture_output=True)
-    except FileNotFoundError:
-        raise CompareError("git is not installed, so the reference RTL cannot be taken from the repository")
-    return run
-
-
-def take_reference(commit, folder):
-    if git("rev-parse", "--is-inside-work-tree").returncode != 0:
-        raise CompareError("this folder is no git checkout, so the reference RTL cannot be taken")
-    found = git("rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}")
-    if found.returncode != 0:
-        raise CompareError(f"commit {commit} is not in this repository (a shallow clone can lack it)")
-    full = found.stdout.decode().strip()
-
-    design = git("show", f"{full}:design.json")
-    if design.returncode != 0:
-        raise CompareError(f"commit {commit} holds no design.json")
-    design = json.loads(design.stdout)
-
-    # unpack the reference RTL
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    paths = sorted({str(Path(name).parent) for name in design["files"]} | set(design.get("inc") or []))
-    archive = git("archive", "--format=tar", full, "--", *paths)
-    if archive.returncode != 0:
-        raise CompareError(f"git archive of {' '.join(paths)} at {commit} failed: {archive.stderr.decode().strip()}")
-    with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as tar:
-        tar.extractall(folder, filter="data")
-    files = [folder / name for name in design["files"]]
+        record = json.loads((folder / "MANIFEST").read_text())
+        commit, top, names, includes = record["commit"], record["top"], record["files"], record.get("inc") or []
+    except (OSError, ValueError, KeyError) as error:
+        raise CompareError(f"cannot read the reference's MANIFEST in {folder}: {error}")
+    files = [folder / name for name in names]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise CompareError(f"the reference lacks {', '.join(missing)}")
-    return full, design["top"], files, [folder / name for name in design.get("inc") or []]
+    return commit, top, files, [folder / name for name in includes]
 
 
 def take_new(design, folder, patch):
@@ -410,7 +384,7 @@ def print_summary(side, measured):
 
 def main():
     parser = argparse.ArgumentParser(description="Run every bench run on two RTL versions and compare their transfers.")
-    parser.add_argument("--reference", required=True, help="commit of the reference RTL")
+    parser.add_argument("--reference", required=True, help="folder of the reference RTL with its MANIFEST")
     parser.add_argument("--work", required=True, help="folder for the sources, logs and recordings")
     parser.add_argument("--sim", required=True, help="simulator command: FILE_LIST TOP PLUSARGS... follow")
     parser.add_argument("--period-ns", required=True, help="clk period of both sides, as sign-off gives the bench")
@@ -438,8 +412,8 @@ def main():
                 raise CompareError(f"missing file {path}")
 
         # both versions of the RTL
-        commit, reference_top, reference_files, reference_includes = take_reference(args.reference, work / "reference")
-        say(f"reference: rtl/ at {commit[:7]}, {len(reference_files)} files, in {work / 'reference'}")
+        commit, reference_top, reference_files, reference_includes = take_reference(Path(args.reference))
+        say(f"reference: rtl/ at {commit[:7]}, {len(reference_files)} files, in {args.reference}")
         new_files, new_includes = take_new(design, work / "new", args.patch)
         say(f"new: the working tree's files of design.json, {len(new_files)} files"
             + (f", with {args.patch} applied in {work / 'new'}" if args.patch else ""))

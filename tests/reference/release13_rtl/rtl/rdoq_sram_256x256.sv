@@ -1,0 +1,20 @@
+// 256x256 SRAM wrapper
+module rdoq_sram_256x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_macro (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
