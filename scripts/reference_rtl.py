@@ -119,8 +119,9 @@ def check(args):
     for fault in faults:
         say(f"FAIL {fault}")
     if faults:
-        say(f"FAIL {folder} does not match its MANIFEST ({len(faults)} faults); "
-            f"rewrite it with {GENERATOR} write from commit {commit[:7]}")
+        count = f"{len(faults)} fault" + ("s" if len(faults) > 1 else "")
+        say(f"FAIL {folder} does not match its MANIFEST ({count}). Write it again with make reference-rtl "
+            f"REFERENCE_COMMIT={commit[:7]} REFERENCE_RELEASE={record.get('release')} in a clone that holds the commit")
         sys.exit(1)
     say(f"{folder}: {len(entries)} files equal to MANIFEST, release {record.get('release')} at {commit[:7]}")
 
