@@ -319,8 +319,8 @@ at that commit, byte for byte, under their own paths (``rtl/``). Its
 commit's ``design.json``, and each file's SHA-256, size and git blob. The
 folder is written by ``make reference-rtl REFERENCE_COMMIT=dedae05
 REFERENCE_RELEASE=1.3`` (``scripts/reference_rtl.py``), which needs a clone
-that holds the commit. Nothing else reads git, and the files are never
-edited by hand.
+that holds the commit. None of the checks reads git, and the files must
+not be edited by hand.
 
 ``make reference-rtl-check`` holds every file of the folder to the SHA-256
 and size in ``MANIFEST``. It fails on a changed or missing file and on a
@@ -329,6 +329,42 @@ file that ``MANIFEST`` does not name, and it is a prerequisite of
 ``acs-proof-selftest`` and ``acs-timing``, so none of them runs on a
 damaged reference. It checks the folders that ``COMPARE_REFERENCE`` and
 ``ACS_REFERENCE`` name.
+
+The targets were run in a shallow clone of 312268e (``git clone --depth 1``
+from a ``file://`` address, one commit, dedae05 absent), with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - run time
+   * - ``acs-proof``
+     - pass, the candidate equals the reference
+     - 17 s
+   * - ``acs-proof-selftest``
+     - ``no_reach`` and ``end_max_bit2`` refused, each as different
+     - 64 s
+   * - ``port-compare``
+     - pass: 12 runs, 0 differences, compared 88,959 ``coef``, 86,372 ``res`` and 39,455 ``apb`` transfers and 188 ``STATUS`` values
+     - 34 s, with the cell models built
+   * - ``port-compare-selftest``
+     - pass: 12 bench runs pass on the changed copy and 12 differ, the copy with added stages is equal
+     - 23 s
+   * - ``acs-timing``
+     - release 1.3's trellis -24.0 ps, the current one -17.4 ps
+     - 2 s
+
+In the same clone, with one byte of the reference's
+``rdoq_trellis_acs.sv`` changed (``|`` made ``&`` in the compare of state 0
+against state 1), ``make acs-proof`` and ``make port-compare`` both stopped
+before their own work::
+
+    reference-rtl: FAIL tests/reference/release13_rtl/rtl/rdoq_trellis_acs.sv has SHA-256 f7afe48a4e3a and 2366 bytes, MANIFEST has f2569dbbf8e4 and 2366 bytes
+    reference-rtl: FAIL tests/reference/release13_rtl does not match its MANIFEST (1 fault). Write it again with make reference-rtl REFERENCE_COMMIT=dedae05 REFERENCE_RELEASE=1.3 in a clone that holds the commit
+
+A deleted file and an added one each failed the check in the same way on
+a copy of the folder, with the script of 312268e.
 
 Transfer comparison with release 1.3
 ------------------------------------
