@@ -144,7 +144,7 @@ signoff:
 	echo "signoff: reading the views back"; \
 	$(MAKE) --no-print-directory handoff-check $(SIGNOFF_VIEWS) || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory handoff-selftest $(SIGNOFF_VIEWS) || failed="$$failed handoff-selftest"; \
-	echo "signoff: comparing the abstract's pins and the pin order with release 1.3's"; \
+	echo "signoff: comparing the abstract's pins and the pin order with the reference in $(HANDOFF_REFERENCE)"; \
 	$(MAKE) --no-print-directory handoff-compare || failed="$$failed handoff-compare"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
