@@ -874,6 +874,48 @@ passes). Both are refused, and the proof passes in about 20 s.
 1.3's RTL (the same reference folder) and the current one, for comparison
 only (tools/README.rst).
 
+Saturated-end case and the extra bench
+--------------------------------------
+
+The twelve runs of ``design.json`` are the bench's limit, and all of them
+run the locked cases. Cases added later run as an extra bench of the same
+top (``[[extra_bench]]`` in ``signoff/rdoq.toml``). Each uses a test name
+that the locked bench knows and reads its files from its own folder with
+``+cases=``. Sign-off's coverage and mutant checks count the extra runs,
+except at a release, where only the design's bench counts.
+
+``tests/gen_end_sums.py`` writes ``tests/cases/end_sums/``, 56 8x8 blocks
+behind a frame start of table A, run as
+``+test=saturation +cases=tests/cases/end_sums``. Position 0 of each block
+holds a level of 2 to 11 and every later position a level of 0, so a
+block can end only after position 0, and the residuals of the zero
+positions set Zsum. The script reads each end sum from a copy of the model
+that records it, and picks the residuals so that the end sum of state 0 or
+state 1 is MAX, MAX less 1 to 6, 8 or 16, or 1 or 5 over MAX, two blocks
+for each, and both states tied at MAX to MAX less 5. A second copy of the
+model saturates the end sum from MAX less 4 (sign-off's mutant 21 of the
+default draw). The script stops unless that copy changes the results of
+exactly the blocks at MAX less 1 to 4 (24 of the 56). The table files
+beside the case equal ``tests/cases/table_a.hex`` and ``table_b.hex``,
+and the script stops if the model's tables differ from them.
+
+``make end-sums-case`` writes the case again into ``build/cases/end_sums``
+and compares it with the committed files. It was seen to fail on a
+committed results file with one digit changed.
+
+``make extra-bench`` runs every extra bench run on the RTL in the
+four-state simulator, with the cell models of the scan check, and passes
+when each run ends with ``BENCH PASS`` and prints no ``BENCH FAIL``. A
+run that crashes, times out (120 s) or prints no verdict fails. Both
+targets are in CI.
+
+Because a release draws its mutants from the design's bench alone, the
+same change is planted as sign-off fault ``end_test_max_less_4``
+(``tests/faults/end_test_max_less_4.patch``), which ``make extra-bench``
+must fail with ``BENCH FAIL: block 3``. On the RTL the case passes in
+0.9 s, and on the patched copy it fails at block 3, a state 0 end sum at
+MAX less 1: position 0 is no longer marked as the last coded position.
+
 Timing by class
 ---------------
 
