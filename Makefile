@@ -330,10 +330,10 @@ pnr-script:
 
 # continuous integration: every step runs, and the summary line counts them
 CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest power-window-selftest port-compare-selftest \
-    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case \
+    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case traceback-start-case \
     function place flow-checks check-spares-placed spares-rule-selftest
 
-.PHONY: ci $(CI_STEPS) end-sums-case
+.PHONY: ci $(CI_STEPS) end-sums-case traceback-start-case
 
 ci:
 	@passed=0; failed=0; \
@@ -359,6 +359,15 @@ end-sums-case:
 	python3 tests/gen_end_sums.py --out $(END_SUMS_DIR)
 	diff -r tests/cases/end_sums $(END_SUMS_DIR)
 	@echo "end-sums-case: the committed case equals the generator's"
+
+# the traceback start behind a row write, generated again and compared
+TRACEBACK_START_DIR := build/cases/traceback_start
+
+traceback-start-case:
+	@rm -rf $(TRACEBACK_START_DIR)
+	python3 tests/gen_traceback_start.py --out $(TRACEBACK_START_DIR)
+	diff -r tests/cases/traceback_start $(TRACEBACK_START_DIR)
+	@echo "traceback-start-case: the committed case equals the generator's"
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)

@@ -123,4 +123,4 @@ reason = "apb_paddr is a byte address and every register is a 32-bit word, so bi
 [[extra_bench]]
 top = "rdoq_tb"
 files = ["tb/rdoq_tb.sv"]
-plusargs = ["+test=saturation +cases=tests/cases/end_sums"]
+plusargs = ["+test=saturation +cases=tests/cases/end_sums", "+test=saturation +cases=tests/cases/traceback_start"]
