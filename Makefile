@@ -329,7 +329,7 @@ pnr-script:
 
 # continuous integration: every step runs, and the summary line counts them
 CI_STEPS := model-selftest cycle-check stages-selftest power-units-selftest power-window-selftest port-compare-selftest \
-    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case traceback-start-case extra-bench \
+    latency-check latency-check-selftest acs-proof acs-proof-selftest end-sums-case traceback-start-case extra-bench survivor-compare \
     function place flow-checks check-spares-placed spares-rule-selftest
 
 .PHONY: ci $(CI_STEPS)

@@ -75,3 +75,22 @@ latency-check-selftest:
 	@test -f $(LATENCY_MEASURED) || $(MAKE) --no-print-directory port-compare
 	python3 scripts/latency_check.py --doc $(LATENCY_DOC) --measured $(LATENCY_MEASURED) \
 	    --selftest $(COMPARE_DIR)/latency_selftest
+
+# Survivors of sign-off's mutant draws that no port shows: each change,
+# applied to a copy of the RTL, must give the same transfers as release
+# 1.3's RTL in every bench run, as the RTL itself does.
+SURVIVOR_PATCHES := $(sort $(wildcard tests/cases/survivors/*.patch))
+
+.PHONY: survivor-compare
+survivor-compare: cell-models reference-rtl-check
+	$(compare_period)
+	@mkdir -p $(COMPARE_DIR)/survivors
+	@test -n "$(SURVIVOR_PATCHES)" || { echo "survivor-compare: FAIL no patch in tests/cases/survivors"; exit 1; }
+	@failed=0; for patch in $(SURVIVOR_PATCHES); do \
+	    name=$$(basename $$patch .patch); log=$(COMPARE_DIR)/survivors/$$name.log; \
+	    echo "survivor-compare: $$name"; \
+	    if $(port_compare) --work $(COMPARE_DIR)/survivors/$$name --patch $$patch > $$log 2>&1; then \
+	        echo "survivor-compare: $$name equal ($$(tail -1 $$log | sed 's/^port-compare: //'))"; \
+	    else grep -E "^port-compare: FAIL" $$log | head -3; \
+	        echo "survivor-compare: FAIL $$name differs or fails (see $$log)"; failed=1; fi; \
+	done; test $$failed -eq 0
