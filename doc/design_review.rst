@@ -412,3 +412,62 @@ survivor 21 of release 1.4's draw stays beyond the locked bench, caught by
      - high
      - The outline was frozen only on a trial whose placed setup, loop and ACS-term slacks at SS were all positive and whose global route had no overflow.
      - the trials of runs/layout15.rst: 15a placed at -3.7 ps and was not frozen; 15d placed at +18.9 ps, loop +29.1, ACS terms +35.3, with no overflow on any layer, and was frozen
+
+Findings of the release 1.5.1 verification review
+-------------------------------------------------
+
+Release 1.5.1 changes neither the RTL nor the layout. Its review read the
+survivors of sign-off's mutant check in three draws (the default one and
+``--seed 2`` and ``--seed 3``), each against the specification and the
+RTL, and asked for each survivor whether any input at the ports can make
+an output differ in some cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The end of block saturates from MAX less 4 instead of MAX (survivor 21 of the default draw). No locked run brings an end sum within 4 of MAX, so a wrong end of block after a sum of MAX less 1 to 4 passes the bench.
+     - medium
+     - A case from the model and the locked tables puts end sums at MAX, MAX less 1 to 6, 8 and 16 and over MAX in either state, and tied in both states (the checks document, section Saturated-end case and the extra bench).
+     - sign-off's mutants with the extra bench: 29 of 30 in the default draw, 21 caught; sign-off fault ``end_test_max_less_4``
+   * - V2
+     - A release draws its mutants from the design's bench alone, and the design's bench holds at most twelve runs, all of them locked cases. A case added later is not counted at a release.
+     - low
+     - The change of survivor 21 is also planted as a sign-off fault, which ``make extra-bench`` must fail, and the fault runs at a release.
+     - the release run's faults check
+   * - V3
+     - The count of filled coefficient entries in lane 0's traceback has bit 1 of its next value inverted (survivor 28 of ``--seed 3``). The count is off by 2 on every other edge, which mostly only delays results. It gives a wrong level only where a traceback starts while its coefficient read is held behind row traffic, so its survivor row arrives first, and no locked run makes that order.
+     - medium
+     - A case (``tests/gen_traceback_start.py``) sends, six times from idle, a 4x4 block, a 32x32 block that goes to lane 1, and a 4x4 block and two 8x8 blocks to lane 0. The 4x4 block's traceback then starts in the cycle after the 8x8 block's last row write.
+     - ``--seed 3`` with the extra bench: 28 caught (``BENCH FAIL: block 18``); ``make traceback-start-case``
+   * - V4
+     - A descriptor-queue entry clocked by the inverted clock (survivor 12 of ``--seed 2``, entry 39 of lane 0) loads the same descriptor half a cycle early, as in H4. Nothing reads the entry until the block's last row is in, at least 8 cycles later, so no port can differ.
+     - low
+     - None in the design. The gate's assertion ``gate_follows_clock`` fails on such a clock, as for H4. It stays a listed survivor, as H4 does.
+     - ``make survivor-compare`` (``queue_entry39_clock_inverted.patch``, the assertion left out as sign-off leaves it out): 0 differences in the transfers of all 12 bench runs; the same for H4's entry 62
+   * - V5
+     - Lane 1's clock gate enabled in every cycle (survivor 20 of ``--seed 2``, 23 of ``--seed 3``). While a lane is idle its registers either have their load enables low or hold settled feed-forward values, the SRAM models hold their outputs, and cost writes come only in the update window, when the gate is open anyway. Only the path metrics drift, and every block's first step loads them with start values. No port can differ, and only power changes.
+     - low
+     - None. The enable saves power and has no function.
+     - ``make survivor-compare`` (``lane_enable_stuck.patch``, both lanes always clocked): 0 differences in the transfers of all 12 bench runs
+   * - V6
+     - The lower candidate of an odd position formed as level minus 1 even at level 0 (survivor 26 of ``--seed 2``). At a zero level both candidates have the same token, cost, distortion, context and relief, so both states tie and the trellis always picks state 0. The wrong value is never selected.
+     - low
+     - None. No reachable state selects the value.
+     - ``runs/mutant_draws/survivor_reach.py``: over the 1,851 blocks of the 12 locked runs, 69,931 positions at level 0 before the end of block, none in state 1; ``make survivor-compare`` (``odd_lower_at_zero.patch``): 0 differences
+   * - V7
+     - Bit 3 of the upper context's continuation cost held at 1 (survivor 17 of ``--seed 3``). Relief applies only where the lower position's candidate is 0 in state 0, or at most 1 in state 1. That position's energy class is then 0, which always selects the lower context, so the upper continuation cost never reaches a rate.
+     - low
+     - None. The upper continuation byte of every cost row (bits 255:248) is written by the cost generator and never used. It is listed and left in the design.
+     - ``runs/mutant_draws/survivor_reach.py``: in all 2,097,152 combinations of magnitude, context code, last position and context0, relief never meets the upper context; ``make survivor-compare`` (``upper_continuation_bit3.patch``): 0 differences
+   * - V8
+     - Bit 5 of the walk reader's row count inverted at each decrement (survivor 109 of ``--seed 2``, control). Blocks start the count at 2, 8, 32 or 128, all even. From an even count, two mutated decrements equal a subtraction of 2 and the odd value between is never 0. The count is only compared with 0, so it reaches 0 after the same number of reads.
+     - low
+     - None. The count's zero test is unchanged on every reachable value.
+     - ``runs/mutant_draws/survivor_reach.py``: 129 reachable pairs of true and mutated counts from reset, none where the zero test differs (an odd start count makes it fail); ``make survivor-compare`` (``rows_left_bit5.patch``): 0 differences

@@ -210,6 +210,26 @@ Runs
      - 400 blocks of the sustained workload with ``res_ready`` high. Gives the activity for power.
      - throughput goal
 
+The bench allows twelve runs in ``design.json``, and all of them run the
+locked cases. Two cases added later run as an extra bench of the same top
+(``[[extra_bench]]`` in ``signoff/rdoq.toml``). Each runs under the name of
+the ``saturation`` script, whose single segment measures nothing and stalls
+the result bus at random, and reads its files from its own folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - run
+     - what it does
+     - covers
+   * - ``end_sums``
+     - 56 8x8 blocks whose end of block after position 0 sums to MAX, MAX less 1 to 6, 8 or 16, or 1 or 5 over MAX in state 0 or state 1, two blocks each, and both states tied at MAX to MAX less 5 (the checks document, section Saturated-end case and the extra bench).
+     - R9; the end test against MAX
+   * - ``traceback_start``
+     - Six times from idle a 4x4 block, a 32x32 block that goes to lane 1, and a 4x4 block and two 8x8 blocks to lane 0, so that the 4x4 block's traceback starts in the cycle after the 8x8 block's last row write and its survivor row arrives before its coefficient row.
+     - the traceback's count of filled coefficient entries
+
 Throughput
 ~~~~~~~~~~
 
