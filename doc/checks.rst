@@ -874,8 +874,8 @@ passes). Both are refused, and the proof passes in about 20 s.
 1.3's RTL (the same reference folder) and the current one, for comparison
 only (tools/README.rst).
 
-Saturated-end case and the extra bench
---------------------------------------
+Cases of the extra bench
+------------------------
 
 The twelve runs of ``design.json`` are the bench's limit, and all of them
 run the locked cases. Cases added later run as an extra bench of the same
@@ -915,6 +915,60 @@ same change is planted as sign-off fault ``end_test_max_less_4``
 must fail with ``BENCH FAIL: block 3``. On the RTL the case passes in
 0.9 s, and on the patched copy it fails at block 3, a state 0 end sum at
 MAX less 1: position 0 is no longer marked as the last coded position.
+
+``tests/gen_traceback_start.py`` writes ``tests/cases/traceback_start/``,
+run as ``+test=saturation +cases=tests/cases/traceback_start``. Six times
+from idle it sends a 4x4 block, a 32x32 block, which the distributor gives
+to lane 1, and a 4x4 block and two 8x8 blocks, which go to lane 0. The
+4x4 block's traceback then starts in the cycle after the 8x8 block's last
+row write, and its coefficient read waits behind two walk reads and the
+next row write, so its survivor row arrives first. The alignment comes
+from the lanes' timing in the RTL, which the model does not cover, so the
+case is tied to this RTL. ``make traceback-start-case`` writes it again and
+compares it with the committed files.
+
+Surviving mutants that no port shows
+------------------------------------
+
+``make survivor-compare`` applies each patch in ``tests/cases/survivors/``
+to a copy of the RTL and runs the transfer comparison with release 1.3's
+RTL on it (section Transfer comparison with release 1.3). Each patch is a
+survivor of sign-off's mutant draws written by hand, for all instances of
+its module where the survivor hit one. The two queue-clock patches also
+leave out the gate's assertion, as sign-off's mutants do. A patch passes
+when all 12 runs give the same transfers as the reference. The target
+fails on any difference or failed run, and was seen to fail with the
+comparison's own ``complete_outside_window.patch`` in place of the
+survivors. It takes about 70 s and is in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - patch
+     - survivor
+   * - ``queue_entry62_clock_inverted.patch``
+     - 9 of the default draw (design review H4)
+   * - ``queue_entry39_clock_inverted.patch``
+     - 12 of ``--seed 2``
+   * - ``lane_enable_stuck.patch``
+     - 20 of ``--seed 2`` and 23 of ``--seed 3``
+   * - ``odd_lower_at_zero.patch``
+     - 26 of ``--seed 2``
+   * - ``upper_continuation_bit3.patch``
+     - 17 of ``--seed 3``
+   * - ``rows_left_bit5.patch``
+     - 109 of ``--seed 2``
+
+The comparison covers the transfers of the bench's runs and not every
+port in every cycle, and not every input. For survivors 26, 17 and 109,
+``runs/mutant_draws/survivor_reach.py`` checks the reason over a wider
+range. It follows the walk count and its mutant from reset through every
+reachable pair, tries every combination of magnitude, context code, last
+position and context0 for the relief, and replays every block of the 12
+locked runs in the model for levels of 0 in state 1. It fails when any
+of the three is reached, and ``--odd-load`` adds an odd start count that
+the walk count part must catch.
 
 Timing by class
 ---------------

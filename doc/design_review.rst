@@ -434,7 +434,7 @@ an output differ in some cycle.
    * - V1
      - The end of block saturates from MAX less 4 instead of MAX (survivor 21 of the default draw). No locked run brings an end sum within 4 of MAX, so a wrong end of block after a sum of MAX less 1 to 4 passes the bench.
      - medium
-     - A case from the model and the locked tables puts end sums at MAX, MAX less 1 to 6, 8 and 16 and over MAX in either state, and tied in both states (the checks document, section Saturated-end case and the extra bench).
+     - A case from the model and the locked tables puts end sums at MAX, MAX less 1 to 6, 8 and 16 and over MAX in either state, and tied in both states (the checks document, section Cases of the extra bench).
      - sign-off's mutants with the extra bench: 29 of 30 in the default draw, 21 caught; sign-off fault ``end_test_max_less_4``
    * - V2
      - A release draws its mutants from the design's bench alone, and the design's bench holds at most twelve runs, all of them locked cases. A case added later is not counted at a release.

@@ -224,7 +224,7 @@ the result bus at random, and reads its files from its own folder.
      - what it does
      - covers
    * - ``end_sums``
-     - 56 8x8 blocks whose end of block after position 0 sums to MAX, MAX less 1 to 6, 8 or 16, or 1 or 5 over MAX in state 0 or state 1, two blocks each, and both states tied at MAX to MAX less 5 (the checks document, section Saturated-end case and the extra bench).
+     - 56 8x8 blocks whose end of block after position 0 sums to MAX, MAX less 1 to 6, 8 or 16, or 1 or 5 over MAX in state 0 or state 1, two blocks each, and both states tied at MAX to MAX less 5 (the checks document, section Cases of the extra bench).
      - R9; the end test against MAX
    * - ``traceback_start``
      - Six times from idle a 4x4 block, a 32x32 block that goes to lane 1, and a 4x4 block and two 8x8 blocks to lane 0, so that the 4x4 block's traceback starts in the cycle after the 8x8 block's last row write and its survivor row arrives before its coefficient row.
@@ -251,16 +251,45 @@ the last result of the fifth, and judges that figure.
 Status on the RTL
 -----------------
 
-All 12 runs take 12 to 20 s together on the RTL, depending on the load of
-the machine. ``update_beats`` is the longest at 5 to 9 s, because each of
-its ten table updates takes about 100,000 ``clk`` cycles of APB writes.
-All runs pass. The figures are 908 permille for the workload, 979 in
-steady state for ``ring_wrap`` (788 over its whole window) and 984 for
-``small_blocks``.
+All runs pass on the RTL. Run one after another on the bench that
+sign-off builds, the 12 runs took 41.8 s and the two extra runs 2.9 s
+(44.7 s in all, with a synthesis running beside them), so together they
+are over the 40 s that the bench should keep to. ``update_beats`` is the
+longest at 14.3 s, because each of its ten table updates takes about
+100,000 ``clk`` cycles of APB writes, and it is a locked case. The figures
+are 908 permille for the workload, 979 in steady state for ``ring_wrap``
+(788 over its whole window), 984 for ``small_blocks`` and 542 for
+``saturation``.
 
-The sign-off command's mutant check catches all 50 mutants that count (30
-over all modules and 20 in control logic). Two more were proved
-equivalent and replaced.
+Sign-off's mutant check was run in three draws on the release 1.5.1 RTL
+and bench (a fresh clone of e1ed959):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - draw
+     - all modules
+     - control
+     - survivors
+   * - default
+     - 29 of 30 (28 by the design's bench alone)
+     - 20 of 20, 2 proved equivalent
+     - 9 (design review H4); 21 is caught by ``end_sums``
+   * - ``--seed 2``
+     - 27 of 30, 1 set aside
+     - 19 of 20
+     - 12, 20, 26 and control 109 (design review V4, V5, V6, V8)
+   * - ``--seed 3``
+     - 28 of 30 (27 by the design's bench alone)
+     - 20 of 20
+     - 17 and 23 (V7, V5); 28 is caught by ``traceback_start``
+
+Every survivor left changes no transfer in any run (``make
+survivor-compare``), and the design review gives for each why no input
+reaches it. A release counts only the design's bench, so there the
+default draw gives 28 of 30. The change of survivor 21 is then checked
+as sign-off fault ``end_test_max_less_4`` instead.
 
 Not covered
 -----------
@@ -278,9 +307,9 @@ Not covered
   The RTL's own assertions cover them.
 - ``+period_ns`` other than 1.000 and 1.111, and ``pclk`` other than
   10.003 ns.
-- No netlist has been run yet. The runs were repeated on the RTL from
-  three random initial states of the design and the bench, with the
-  RTL's assertions off, and gave the same results.
+- The extra runs are not run on the netlists. Sign-off's gate-level
+  check runs the 12 runs of ``design.json`` on the synthesized and the
+  final netlist, from three random starts and from all ones.
 
 Revision 2: idle status
 -----------------------
