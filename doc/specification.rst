@@ -13,7 +13,7 @@ that the lanes read.
 The block is one flat ASAP7 hard macro, clocked at 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C), in a die of 296.406 x 148.23 um. This document
 states revision 2 of the function (``ID`` 0x5244_0002) as release 1.5
-builds it, and the last section, Earlier releases, says how earlier
+builds it (release 1.5.1 ships the same block), and the last section, Earlier releases, says how earlier
 releases differed. The ports, beat layouts, registers, protocols and
 resets are in the interface document. The reference model
 (``model/rdoq_model.py``) follows the Function section exactly.
