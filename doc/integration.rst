@@ -690,9 +690,12 @@ segment that the chip budgets.
 Release 1.5.1
 ~~~~~~~~~~~~~
 
-Release 1.5.1 changes no RTL and no layout, and its views are release
-1.5's. It adds verification only: a testbench case at the saturated end,
-two more mutant draws, and checks that no longer need the git history.
+Release 1.5.1 (commit 4166dd7) changes no RTL and no layout, and its
+views are release 1.5's. Its release run rebuilt the same final DEF and
+gave the LEF, both Liberty models, the netlist, the pin order and both
+SDCs byte for byte equal to release 1.5's. It adds verification only: a
+testbench case at the saturated end, two more mutant draws, and checks
+that no longer need the git history.
 
 Release 1.5
 ~~~~~~~~~~~
