@@ -63,8 +63,10 @@ module rdoq_core_registers #(
     .synced(request_synced)
   );
 
-  // A request is new while its toggle differs from the acknowledge
-  assign start = (request_synced != acknowledge_toggle) && !serving;
+  // A request is new while its toggle differs from the acknowledge. Nothing
+  // starts while either reset holds the crossing: the acknowledge is forced
+  // to 0 then, and the synchronized toggle may still show the last request.
+  assign start = !crossing_reset && (request_synced != acknowledge_toggle) && !serving;
   assign complete = position == WORDS_PER_FRAME;
 
   // Decode the request

@@ -103,7 +103,8 @@ reason = "the acknowledge toggle flips once when the core registers have served 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
-reason = "the request word is loaded before the request toggle flips and holds until the acknowledge returns, and the core registers read it only after u_request_sync shows the new toggle"
+to = ["u_core_registers.acknowledge_toggle", "u_core_registers.serving", "u_core_registers.response_data", "u_core_registers.response_error", "u_core_registers.word_data", "u_core_registers.word_valid", "u_core_registers.close", "u_core_registers.error_bits"]
+reason = "the request word is loaded before the request toggle flips and holds until the acknowledge returns, and the core registers read it only after u_request_sync shows the new toggle and while neither reset holds the crossing; a reset of the minimum length clears the toggle on the pclk side, and u_request_sync shows it, before the clk side leaves reset, so no word is read again after a reset"
 
 [[crossing]]
 scheme = "qualified"
