@@ -126,6 +126,14 @@ top = "rdoq_tb"
 files = ["tb/rdoq_tb.sv"]
 plusargs = ["+test=saturation +cases=tests/cases/end_sums", "+test=saturation +cases=tests/cases/traceback_start"]
 
+# An APB or core reset after an accepted write, with an odd and an even count
+# of core-register accesses before it. The error bits must read as the
+# interface document gives them after the reset. One run for each reset.
+[[extra_bench]]
+top = "rdoq_reset_hold_tb"
+files = ["tb/rdoq_reset_hold_tb.sv"]
+plusargs = ["+reset=apb", "+reset=core"]
+
 # The saturated-end case against the end test of mutant 21, which a release
 # does not draw from the extra bench.
 [[fault]]
