@@ -141,3 +141,11 @@ name = "end_test_max_less_4"
 patch = "tests/faults/end_test_max_less_4.patch"
 command = "make extra-bench"
 says = "BENCH FAIL: block 3"
+
+# The request start without the crossing's reset, which the reset bench
+# must catch after an odd count of accesses.
+[[fault]]
+name = "start_in_crossing_reset"
+patch = "tests/faults/start_in_crossing_reset.patch"
+command = "make extra-bench"
+says = "BENCH FAIL: frame_apb_reset_odd: ERROR after the APB reset 00000000, expected 00000001"
