@@ -927,6 +927,17 @@ from the lanes' timing in the RTL, which the model does not cover, so the
 case is tied to this RTL. ``make traceback-start-case`` writes it again and
 compares it with the committed files.
 
+``tb/rdoq_reset_hold_tb.sv`` is an extra bench with its own top, run as
+``+reset=apb`` and ``+reset=core``. It counts the core-register accesses
+since the last reset, makes the access before each reset a write of 1 to
+``ERROR`` or an accepted ``CTRL.CLOSE`` at an odd and at an even count,
+and reads ``ERROR`` after the reset. Sign-off fault
+``start_in_crossing_reset`` (``tests/faults/start_in_crossing_reset.patch``)
+takes the crossing reset out of the core registers' start term, and
+``make extra-bench`` must fail it with ``BENCH FAIL: frame_apb_reset_odd``:
+``ERROR`` then reads 0 after the APB reset, because the held write clears
+the FRAME bit again, and in ``close_apb_reset_odd`` it reads 4.
+
 Surviving mutants that no port shows
 ------------------------------------
 

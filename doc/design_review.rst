@@ -471,3 +471,21 @@ an output differ in some cycle.
      - low
      - None. The count's zero test is unchanged on every reachable value.
      - ``runs/mutant_draws/survivor_reach.py``: 129 reachable pairs of true and mutated counts from reset, none where the zero test differs (an odd start count makes it fail); ``make survivor-compare`` (``rows_left_bit5.patch``): 0 differences
+
+Findings after release 1.5.1
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - An APB reset after an odd number of core-register accesses acts the last one again. The reset forces the acknowledge toggle to 0 while the synchronized request toggle still shows 1 for 20 to 30 ``clk`` cycles, and the start of a request did not look at the reset. A held write of 1 to ``ERROR`` clears a FRAME error set after it, and a held ``CTRL.CLOSE``, with the window now closed, sets ``ERROR.SEQUENCE``.
+     - high
+     - A request starts only while neither reset holds the crossing, so no register of the ``clk`` domain acts on the request word in reset. The sign-off configuration's qualified crossing of the request word names the registers that it feeds.
+     - extra bench runs ``reset=apb`` and ``reset=core`` (the verification plan); sign-off fault ``start_in_crossing_reset``; sign-off's crossing check

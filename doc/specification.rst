@@ -551,7 +551,8 @@ gate's clock edge like a register input.
 
 Each reset input passes a two-flop synchronizer into each clock domain.
 The ``clk`` side of the crossing is cleared by the ``clk`` copies of both
-resets and the ``pclk`` side by the ``pclk`` copies. ``coef_ready`` and
+resets, and starts no request while either holds it, and the ``pclk``
+side by the ``pclk`` copies. ``coef_ready`` and
 ``res_valid`` are gated with the ``clk`` copy of ``rst_n``. The minimum
 length of each reset, 4 cycles of ``pclk`` and 8 of ``clk``, covers the
 synchronizers (3 cycles), one full cycle of the slower clock with both

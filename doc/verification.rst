@@ -214,7 +214,9 @@ The bench allows twelve runs in ``design.json``, and all of them run the
 locked cases. Two cases added later run as an extra bench of the same top
 (``[[extra_bench]]`` in ``signoff/rdoq.toml``). Each runs under the name of
 the ``saturation`` script, whose single segment measures nothing and stalls
-the result bus at random, and reads its files from its own folder.
+the result bus at random, and reads its files from its own folder. The
+reset runs are a second extra bench with a top of its own,
+``rdoq_reset_hold_tb`` (``tb/rdoq_reset_hold_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +231,9 @@ the result bus at random, and reads its files from its own folder.
    * - ``traceback_start``
      - Six times from idle a 4x4 block, a 32x32 block that goes to lane 1, and a 4x4 block and two 8x8 blocks to lane 0, so that the 4x4 block's traceback starts in the cycle after the 8x8 block's last row write and its survivor row arrives before its coefficient row.
      - the traceback's count of filled coefficient entries
+   * - ``reset=apb``, ``reset=core``
+     - After a table load, a write of 1 to ``ERROR.FRAME`` followed by a stray beat, and an accepted ``CTRL.CLOSE``, each as the odd and as the even core-register access since the last reset; then one ``presetn`` (or ``rst_n``) of the minimum length and a read of ``ERROR``, which must give 0x1 after ``presetn`` and 0x0 after ``rst_n`` for the first, and 0x0 for the second.
+     - R6, B1; Resets
 
 Throughput
 ~~~~~~~~~~
@@ -252,9 +257,10 @@ Status on the RTL
 -----------------
 
 All runs pass on the RTL. Run one after another on the bench that
-sign-off builds, the 12 runs took 41.8 s and the two extra runs 2.9 s
-(44.7 s in all, with a synthesis running beside them), so together they
-are over the 40 s that the bench should keep to. ``update_beats`` is the
+sign-off builds, the 12 runs took 41.8 s and the two extra runs of the
+saturation script 2.9 s (44.7 s in all, with a synthesis running beside
+them), and the two reset runs take 0.4 s each in ``make extra-bench``, so
+together they are over the 40 s that the bench should keep to. ``update_beats`` is the
 longest at 14.3 s, because each of its ten table updates takes about
 100,000 ``clk`` cycles of APB writes, and it is a locked case. The figures
 are 908 permille for the workload, 979 in steady state for ``ring_wrap``
@@ -307,6 +313,12 @@ Not covered
   The RTL's own assertions cover them.
 - ``+period_ns`` other than 1.000 and 1.111, and ``pclk`` other than
   10.003 ns.
+- The reset runs apply each reset at one phase of ``pclk`` to ``clk``
+  only, and count no ``ID`` access and no access refused with
+  ``apb_pslverr`` in the parity, which the interface document leaves open.
+  A reset after an odd count that ends in a ``PROB`` write is not run, and
+  after ``rst_n`` the case with the write to ``ERROR`` reads 0 whether or
+  not the write acted again.
 - The extra runs are not run on the netlists. Sign-off's gate-level
   check runs the 12 runs of ``design.json`` on the synthesized and the
   final netlist, from three random starts and from all ones.
