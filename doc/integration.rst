@@ -153,6 +153,8 @@ for whichever of its two minimum lengths is longer. Each reset enters a
 two-flop synchronizer in each clock domain, so the block handles every
 crossing between the clocks inside. The interface document, section
 Resets, gives what each reset clears and when each port is served again.
+``pclk`` may run at any frequency below or above that of ``clk``. The
+bound of 12 wait states holds at the rated clocks.
 The RTL is release 1.4's, so the latency table of the interface document,
 section Latency, holds for release 1.5 in cycles of ``clk``.
 

@@ -260,26 +260,31 @@ the interrupting beat.
      - any block, at least
    * - 4x4
      - 45
-     - 45
+     - 46
      - 45
    * - 8x8
      - 93
-     - 93
+     - 94
      - 93
    * - 16x16
      - 285
-     - 285
+     - 286
      - 285
    * - 32x32
      - 1053
-     - 1053
+     - 1054
      - 1053
 
 The figures are in cycles of ``clk`` and hold for releases 1.3 and 1.4:
 the faster clock of release 1.4 added no pipeline stage. An
 unloaded block of N coefficients waits N + 29 cycles, one for each position
 that the lane walks and 29 for the pipeline from the coefficient bus to the
-result bus.
+result bus, and one more where a later block's survivor write on the other
+lane, or two walk reads and a row write on its own lane, hold its first
+traceback read. The most that later blocks can add is 1 cycle with the
+delivered two lanes, which the table allows for, 1 with one lane and 2
+with three lanes (run record Throughput and cycle figures of the
+interface).
 
 Framing
 -------
@@ -301,6 +306,8 @@ Two errors are recovered so that the result bus never loses count:
      - ``ERROR.CODE`` is set; the block is processed as stated above
 
 A completed block, padded or not, gives N/2 result beats.
+``ERROR.FRAME`` is set within 1 cycle of ``clk`` after the offending beat
+is taken, and ``ERROR.CODE`` before the block's first result beat.
 
 Table update
 ------------
@@ -312,7 +319,9 @@ frames. A block whose first beat has the frame bit set starts a frame:
    is 1.
 2. When every block taken before it has finished its walk (tracebacks and
    results go on), the update window opens: ``STATUS.WINDOW`` is 1,
-   ``STATUS.PENDING`` is 0 and ``POSITION`` is 0.
+   ``STATUS.PENDING`` is 0 and ``POSITION`` is 0. It opens within 6 cycles
+   of ``clk`` after the first result beat of the last earlier block is
+   offered, or after the held beat is taken if that is later.
 3. Software writes the frame's probabilities to ``PROB`` in the order
    given below, 1,584 writes in all. ``POSITION`` counts them.
 4. Software writes 1 to ``CTRL.CLOSE``. If exactly 1,584 words have been
@@ -493,7 +502,9 @@ Resets
 
 Both resets are synchronous to their clocks inside the block: each input
 passes a two-flop synchronizer into each clock domain. Both clocks must run
-while a reset is asserted.
+while a reset is asserted. Outside reset, ``pclk`` may stop between APB
+accesses, and ``clk`` may stop while no access to a core register is under
+way. The block goes on when the clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +529,9 @@ with the block it belongs to. ``coef_ready`` rises again within 4 cycles
 of ``clk`` after ``rst_n`` rises. While the synchronized ``presetn`` is
 asserted on the ``pclk`` side, ``apb_pready`` is low. An access waiting
 for the crossing when either reset reaches the ``pclk`` side ends with
-``apb_pslverr`` in the next cycle, or, for ``presetn``, is dropped.
+``apb_pslverr`` in the next cycle, or, for ``presetn``, is dropped. A
+dropped write to ``CTRL`` or ``ERROR`` may already have acted in the core.
+Read ``STATUS`` or ``ERROR`` to tell.
 
 An access to a core register that begins within 4 cycles of ``pclk``
 after ``rst_n`` rises can still see the core in reset and end with
@@ -535,9 +548,9 @@ Where requests meet
    * - requests
      - outcome
    * - the SRAM port of a lane's coefficient buffer: a row write, a walk read and a traceback read in one cycle
-     - the write goes first, then the walk read, then the traceback read; each waits in its own buffer, and no order is visible at the ports
+     - the write goes first, then the walk read, then the traceback read; each waits in its own buffer, and a traceback read that waits delays the block's first result beat (see Latency)
    * - the survivor SRAM port: a row write and a traceback read of each lane in one cycle
-     - writes before reads, lane 0 before lane 1 within each kind; not visible at the ports
+     - writes before reads, lane 0 before lane 1 within each kind; a traceback read that waits delays the block's first result beat (see Latency)
    * - a cost row write and a walk read of a cost SRAM
      - cannot meet: rows are written only while the update window is open, when no walk runs
    * - an APB access to a core register during a table update

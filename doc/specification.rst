@@ -419,6 +419,9 @@ blocks behind it stay queued, and the two queues must together hold most
 of them. With D = 64 the model gives 0.937 steps per lane per cycle on the
 sustained workload and 0.943 on the sequence (run record Cycle model of
 the lanes), against the 0.85 that the block must sustain on the workload.
+The sustained workload is 400 blocks, each 4x4, 8x8, 16x16 or 32x32 with
+probability 40%, 30%, 20% and 10%, sent back to back with ``res_ready``
+high; the cycle model draws 10,000 blocks of the same mix.
 
 The walk of a lane takes one step a cycle. Consecutive blocks follow each
 other with no bubble: the cycle in which the decision of one block is made
@@ -580,8 +583,13 @@ Sizing
 
 The lane count is the parameter ``LANES`` (1 to 3, 2 planned). The bus
 carries two words a cycle, the peak of two lanes, so three lanes cannot
-raise the throughput and one lane halves it. The trial synthesis counted
-cells at each lane count, and its run record gives the figures.
+raise the throughput and one lane halves it. The 0.85 steps per lane per
+cycle holds for two lanes. One lane gives 0.992 and three lanes give
+1.282 steps a cycle in all on the sustained workload, against 1.817 with
+two: with three lanes each survivor ring holds 85 rows, and walks wait for
+room in it (run record Throughput and cycle figures of the interface). The
+trial synthesis counted cells at each lane count, and its run record gives
+the figures.
 
 Floorplan
 ---------

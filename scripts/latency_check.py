@@ -115,13 +115,18 @@ def selftest(document, measured_path, work):
     cases = []
 
     # each bound one cycle tighter, in a copy of the document
+    # The upper bound allows for later blocks, which the runs need not
+    # reach, so its copy sits one cycle under the largest measured latency.
     # The other bounds of the size move only as far as the table's order needs.
+    measured = json.loads(Path(measured_path).read_text())["runs"]
     for size in SIZES:
+        quiet = [row["latency"] for blocks in measured.values() for row in blocks
+                 if row["size"] == size and row["unloaded"]]
         for bound, reason in (("unloaded_min", "outside"), ("unloaded_max", "outside"), ("any_min", "below")):
             tighter = {name: dict(values) for name, values in bounds.items()}
             limit = tighter[size]
             if bound == "unloaded_max":
-                limit["unloaded_max"] -= 1
+                limit["unloaded_max"] = min(limit["unloaded_max"], max(quiet, default=limit["unloaded_max"])) - 1
                 limit["unloaded_min"] = min(limit["unloaded_min"], limit["unloaded_max"])
                 limit["any_min"] = min(limit["any_min"], limit["unloaded_min"])
             else:
@@ -130,7 +135,8 @@ def selftest(document, measured_path, work):
                 limit["unloaded_max"] = max(limit["unloaded_max"], limit["unloaded_min"])
             path = work / f"{size}_{bound}.rst"
             path.write_text(replace_table(text, tighter))
-            cases.append((f"{size} {bound} one cycle tighter", path, measured_path, f"^{size}: .*{reason}"))
+            name = "unloaded_max under the largest measured" if bound == "unloaded_max" else f"{bound} one cycle tighter"
+            cases.append((f"{size} {name}", path, measured_path, f"^{size}: .*{reason}"))
 
     # a table that cannot be read, and a size left out
     path = work / "unreadable.rst"
