@@ -4,20 +4,20 @@ rdoq,bench_ring_wrap_lane_step_permille,788
 rdoq,bench_ring_wrap_steady_permille,979
 rdoq,bench_saturation_lane_step_permille,542
 rdoq,bench_small_blocks_lane_step_permille,984
-rdoq,block_power_mw,20.2682
-rdoq,cell_area_um2,10541.6
+rdoq,block_power_mw,21.7628
+rdoq,cell_area_um2,10604.7
 rdoq,core_area_um2,42034.1
 rdoq,die_area_um2,43936.3
 rdoq,excepted_endpoints,368
 rdoq,exceptions,8
-rdoq,hold_slack_ns,0.005613
+rdoq,hold_slack_ns,0.005432
 rdoq,max_delays_ns,11
 rdoq,period_ns,1
-rdoq,power_mw,53.9996
-rdoq,setup_slack_ns,0.039237
-rdoq,synth_cells,51128
+rdoq,power_mw,55.5003
+rdoq,setup_slack_ns,0.030975
+rdoq,synth_cells,51138
 rdoq,timed_endpoints,66590
-rdoq,wire_length_um,513641
+rdoq,wire_length_um,533141
 rdoq_idle,bench_lane_step_permille,908
 rdoq_idle,bench_ring_wrap_lane_step_permille,788
 rdoq_idle,bench_ring_wrap_steady_permille,979
