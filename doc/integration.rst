@@ -4,29 +4,28 @@ Integration notes
 ``rdoq`` is delivered as a flat hard macro for the encoder core. One copy
 sits beside each core's transform-quantization partition, and the
 coefficient and result buses run straight between the two across the
-block's south edge. These notes describe release 1.5 (commit 99b8f6c,
-layout-15): a die of 296.406 x 148.23 um, ``clk`` at 1.0 GHz and revision 2
-of the function (``ID`` 0x5244_0002). Release 1.5.1 delivers the same
-views, and the change history at the end gives what changed from one
-release to the next.
+block's south edge. These notes describe release 1.6 (commit aade001,
+layout-16): a die of 296.406 x 148.23 um, ``clk`` at 1.0 GHz and revision 2
+of the function (``ID`` 0x5244_0002). The change history at the end gives
+what changed from one release to the next.
 
-Every figure below is read from the release run of 99b8f6c unless it names
-another run. That run, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a
-fresh clone of 99b8f6c with an empty build folder, built the final DEF
-with SHA-256 ``90e43bc9`` and gave ``SIGNOFF PASS rdoq: 29 passed``. The
-record run of 35ba622 built the same final DEF and gave the same sign-off
-figures, the RTL simulation time aside, so a figure read from either run
-holds for both. The README,
-section Release 1.5, gives the sign-off figures against the targets.
+Every figure below is read from the record run of 6a681de unless it names
+another run. That run, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` in a
+fresh clone of 6a681de with an empty build folder, built the final DEF
+with SHA-256 ``29b353e1`` and gave ``SIGNOFF PASS rdoq: 29 passed``.
+Commit 6a681de holds release 1.6's RTL, constraints, flow and settings.
+The commits after it up to aade001 add tests, checks and documents only,
+so a build of aade001 lays out the block from the same sources. The
+README, section Targets and results, gives the sign-off figures against
+the targets.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/flow/handoff/``, and nothing
-in that folder is committed. The release run built them from its final
+in that folder is committed. The record run built them from its final
 database after its sign-off run, and read them back with ``make
-handoff-check`` (5 passed, 0 failed). The record run of 35ba622 built the
-same abstract, netlist, models, constraints and pin order, byte for byte.
+handoff-check`` (5 passed, 0 failed).
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +45,7 @@ same abstract, netlist, models, constraints and pin order, byte for byte.
    * - netlist
      - ``rdoq.v``
      -
-     - routed netlist with the scan chains stitched, without fill and tap cells (57,757 instances)
+     - routed netlist with the scan chains stitched, without fill and tap cells (58,204 instances)
    * - timing model
      - ``rdoq_slow.lib``
      - SS, 0.63 V, 100 C
@@ -76,14 +75,14 @@ Each timing model is written in a session that has only its own corner's
 libraries loaded, so the fast model carries the fast clock-to-output. Both
 are written from the flow's form of the constraints, with the functional
 clocks and ``scan_en`` left free, so they carry the shift paths as well as
-the functional ones. In the release run the slow model was timed with
+the functional ones. In the record run the slow model was timed with
 sign-off's ``SS.spef`` and the fast model with its ``FF.spef``. Sign-off
 extracts both corners with one set of RC rules, so the two files hold the
 same wire values (the same SHA-256), and the fast model's wires are not a
 minimum-RC extraction.
 
 Read each model in a timing session of its own corner. The models give an
-area of 27,740.9 um2, which is the area of the instances and not the die,
+area of 27,804.1 um2, which is the area of the instances and not the die,
 so take the block's size from the abstract.
 
 Die and pins
@@ -94,8 +93,9 @@ long edges to the south and north. The core is 292.086 x 143.91 um, inside
 a margin of 2.16 um. Every signal pin is a 0.024 x 0.084 um rectangle on
 M5 at the die edge, and the pins follow the order of ``rdoq_pins.txt``
 from west to east with an even pitch. The table gives the centre of each
-pin, read from the release run's ``rdoq.lef`` against its
-``rdoq_pins.txt``.
+pin, read from the record run's ``rdoq.lef`` against its
+``rdoq_pins.txt``. The outline, the pins and their positions are release
+1.5's.
 
 .. list-table:: Pin positions (um from the die's west edge)
    :header-rows: 1
@@ -155,8 +155,14 @@ crossing between the clocks inside. The interface document, section
 Resets, gives what each reset clears and when each port is served again.
 ``pclk`` may run at any frequency below or above that of ``clk``. The
 bound of 12 wait states holds at the rated clocks.
-The RTL is release 1.4's, so the latency table of the interface document,
-section Latency, holds for release 1.5 in cycles of ``clk``.
+The RTL is release 1.4's except where the APB crossing starts a
+core-register request, which adds no cycle, so the latency table of the
+interface document, section Latency, holds for release 1.6 in cycles of
+``clk``.
+That table now allows an unloaded block up to N + 30 cycles, one more than
+it gave at release 1.5, because a later block's access to a shared SRAM
+can hold the first traceback read for a cycle. The correction describes
+the same RTL, so it holds for release 1.5 as well.
 
 In the models, ``clk`` and ``pclk`` carry their minimum period, minimum
 pulse width and clock insertion delay. The resets carry a setup arc
@@ -164,7 +170,7 @@ against both clocks and no hold arc, because each meets only
 synchronizers.
 
 The models give the insertion delay from each clock pin as an early and
-a late value, read below with ``make handoff-budgets`` on the release
+a late value, read below with ``make handoff-budgets`` on the record
 run's models at a clock slew of 40 ps. Sign-off measured the mean arrival
 at the port registers, from which the port budgets count.
 
@@ -178,29 +184,29 @@ at the port registers, from which the port budgets count.
      - sign-off, mean arrival at the port registers
    * - ``clk``
      - SS
-     - 233.2
-     - 305.0
-     - 285.3
+     - 271.3
+     - 337.5
+     - 297.6
    * - ``clk``
      - FF
-     - 143.9
-     - 183.6
-     - 169.1
+     - 166.1
+     - 201.3
+     - 180.4
    * - ``pclk``
      - SS
-     - 57.5
-     - 66.4
-     - 64.0
+     - 56.5
+     - 65.8
+     - 64.2
    * - ``pclk``
      - FF
-     - 35.1
-     - 40.4
-     - 37.3
+     - 34.7
+     - 40.1
+     - 37.4
 
-Sign-off read a clock skew of 16.0 ps and a port skew of 6.2 ps on ``clk``
-(0.5 ps on ``pclk``), and a largest clock slew of 30.6 ps at TT against the
+Sign-off read a clock skew of 18.8 ps and a port skew of 8.6 ps on ``clk``
+(0.5 ps on ``pclk``), and a largest clock slew of 31.5 ps at TT against the
 block's limit of 60 ps. The slow model gives ``clk`` a minimum period of
-964.5 ps, and the fast model 566.3 ps.
+972.0 ps, and the fast model 573.1 ps.
 
 Port timing
 -----------
@@ -212,12 +218,11 @@ The block's ports are driven and loaded as its constraints state
 eats into those budgets.
 
 The tables below are the output of ``make handoff-budgets``, with
-``HANDOFF_DIR`` set to the release run's hand-off folder, at a data slew
+``HANDOFF_DIR`` set to the record run's hand-off folder, at a data slew
 of 20 ps, a clock slew of 40 ps and a load of 10 fF. Each row holds the
 worst value of its bus. Every value is referred to the block's clock pin,
-so the clock insertion inside the block is part of it. The record run's
-models give the same tables. ``apb_paddr[1:0]`` are unread and have no
-arcs.
+so the clock insertion inside the block is part of it. ``apb_paddr[1:0]``
+are unread and have no arcs.
 
 .. list-table:: Inputs (ps)
    :header-rows: 1
@@ -232,45 +237,45 @@ arcs.
    * - ``coef_valid``, ``coef_data``
      - ``clk``
      - SS
-     - 68.6
-     - 223.2
-     - 373.6
-     - -10.0
+     - 64.4
+     - 242.3
+     - 401.9
+     - -29.0
    * - ``coef_valid``, ``coef_data``
      - ``clk``
      - FF
-     - 21.8
-     - 137.4
-     - 205.3
-     - -6.5
+     - 32.3
+     - 148.1
+     - 233.6
+     - -18.0
    * - ``res_ready``
      - ``clk``
      - SS
-     - 64.5
-     - 207.1
-     - 369.5
-     - -26.1
+     - 50.4
+     - 231.7
+     - 387.8
+     - -39.6
    * - ``res_ready``
      - ``clk``
      - FF
-     - 37.2
-     - 130.1
-     - 220.8
-     - -13.8
+     - 27.3
+     - 146.1
+     - 228.6
+     - -20.0
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``, ``apb_pwdata``
      - ``pclk``
      - SS
-     - 504.6
-     - 17.6
-     - 571.1
-     - -39.9
+     - 486.2
+     - 14.5
+     - 552.0
+     - -42.0
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``, ``apb_pwdata``
      - ``pclk``
      - FF
-     - 266.1
-     - 12.3
-     - 306.5
-     - -22.7
+     - 255.9
+     - 12.7
+     - 296.0
+     - -22.1
 
 .. list-table:: Outputs (ps)
    :header-rows: 1
@@ -285,45 +290,45 @@ arcs.
    * - ``coef_ready``
      - ``clk``
      - SS
-     - 545.1
-     - 447.6
-     - 311.9
-     - 142.6
+     - 555.2
+     - 411.7
+     - 283.9
+     - 74.2
    * - ``coef_ready``
      - ``clk``
      - FF
-     - 314.2
-     - 257.3
-     - 170.4
-     - 73.7
+     - 322.5
+     - 239.8
+     - 156.4
+     - 38.5
    * - ``res_valid``, ``res_data``
      - ``clk``
      - SS
-     - 547.2
-     - 383.5
-     - 313.9
-     - 78.5
+     - 601.8
+     - 405.8
+     - 330.5
+     - 68.3
    * - ``res_valid``, ``res_data``
      - ``clk``
      - FF
-     - 321.0
-     - 222.3
-     - 177.2
-     - 38.8
+     - 352.2
+     - 237.0
+     - 186.1
+     - 35.7
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - ``pclk``
      - SS
-     - 217.2
-     - 173.7
-     - 159.8
-     - 107.2
+     - 220.5
+     - 170.7
+     - 164.0
+     - 104.9
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - ``pclk``
      - FF
-     - 117.9
-     - 96.9
-     - 82.9
-     - 56.5
+     - 119.4
+     - 95.4
+     - 84.7
+     - 55.3
 
 When your clock tree clocks the block's clock pin earlier than your own
 registers by the block's insertion delay, the block's share of the period
@@ -331,8 +336,8 @@ is the setup value plus the late insertion for an input, and the late
 clock-to-output less the early insertion for an output. Beside the 445 ps
 budget and 33 ps of setup uncertainty, 522 ps of the ``clk`` period is left
 for that share, and 4,700 ps of the ``pclk`` period beside the 5.0 ns APB
-budget and 300 ps of uncertainty. At SS the shares are at most 373.6 ps
-on the ``clk`` buses (``coef_*`` inputs) and 571.1 ps on APB (inputs), so
+budget and 300 ps of uncertainty. At SS the shares are at most 401.9 ps
+on the ``clk`` buses (``coef_*`` inputs) and 552.0 ps on APB (inputs), so
 every bus is inside what the budgets leave.
 
 For hold, take your tree as clocking the block's clock pin ahead of your
@@ -340,13 +345,11 @@ registers by anything from the early to the late insertion, with the
 budgets' minimum delay of 0 ps. An input then holds when its hold value
 less the early insertion is at or below minus the hold uncertainty, and an
 output when its early clock-to-output less the late insertion is at or
-above it. The outputs give at least 38.8 ps (``res_*`` at FF), the APB
-inputs at most -22.7 ps and ``res_ready`` at most -13.8 ps. The
-coefficient bus gives -10.0 ps at SS and -6.5 ps at FF, so it meets the
-block's 10 ps of hold uncertainty at SS with nothing to spare and misses
-it by 3.5 ps at FF. Clock the block's ``clk`` pin at least 147.4 ps ahead
-of your launching registers at FF, or keep at least 3.5 ps of minimum
-delay on those 129 wires.
+above it. The outputs give at least 35.7 ps (``res_*`` at FF). The inputs
+give at most -18.0 ps on the coefficient bus, -20.0 ps on ``res_ready``
+and -22.1 ps on APB, each at FF. Every bus therefore meets the block's
+10 ps of hold uncertainty at both corners, the inputs with at least 8.0 ps
+to spare, and needs no minimum delay.
 
 Sign-off timed the port paths from the mean clock arrival at the port
 registers (the last column of the clock insertion table), with the ports
@@ -362,20 +365,20 @@ driven and loaded as above. Its least slacks, beyond 33 ps of setup and
      - output setup, SS
      - output hold, FF
    * - ``coef_*``
-     - 151.7 (``coef_valid``)
-     - 10.7 (``coef_data[59]``)
-     - 239.0 (``coef_ready``)
-     - 83.4 (``coef_ready``)
+     - 124.6 (``coef_valid``)
+     - 16.5 (``coef_data[54]``)
+     - 234.0 (``coef_ready``)
+     - 68.0 (``coef_ready``)
    * - ``res_*``
-     - 159.9 (``res_ready``)
-     - 11.7 (``res_ready``)
-     - 241.2 (``res_valid``)
-     - 47.7 (``res_data[87]``)
+     - 134.8 (``res_ready``)
+     - 16.3 (``res_ready``)
+     - 212.7 (``res_valid``)
+     - 46.1 (``res_data[85]``)
    * - ``apb_*``
-     - 4,131.3 (``apb_paddr[7]``)
-     - 9.5 (``apb_pwdata[11]``)
-     - 4,532.3 (``apb_pready``)
-     - 48.5 (``apb_prdata[27]``)
+     - 4,147.9 (``apb_paddr[6]``)
+     - 8.3 (``apb_pwdata[28]``)
+     - 4,530.3 (``apb_pready``)
+     - 48.2 (``apb_prdata[29]``)
 
 Software
 --------
@@ -429,24 +432,24 @@ The abstract closes M1 to M9 over the whole die, so the core must reach
 these straps from above, through V9, or lay its own M9 straps on top of
 them.
 
-The block draws 54.0 mW at TT (0.7 V) over the sustained segment of the
-testbench's workload, about 77 mA. Of that, 33.7 mW is in the seven SRAMs
-and 20.268 mW in the rest of the block, against the 24.872 mW that the
-chip budgets for it. The static IR drop at that power is 0.89% (6.26 mV)
-on ``VDD`` and 0.81% (5.67 mV) on ``VSS``. Each SRAM carries the power of
+The block draws 55.5 mW at TT (0.7 V) over the sustained segment of the
+testbench's workload, about 79 mA. Of that, 33.7 mW is in the seven SRAMs
+and 21.763 mW in the rest of the block, against the 24.872 mW that the
+chip budgets for it. The static IR drop at that power is 0.86% (6.00 mV)
+on ``VDD`` and 0.78% (5.45 mV) on ``VSS``. Each SRAM carries the power of
 its typical Liberty view plus the specification's 2.23 mW at 1.0 GHz
 (0.67 mW for the 256x64), which sign-off adds to each instance, and each
 rail is fed at its 14 M9 pins as an ideal supply. These figures rest on
 the SRAMs' typical views, so they are estimates. The drop of the core's
 grid up to those pins adds to the block's, so the core must keep its own
-share within the remaining 2.11% of the 3% limit.
+share within the remaining 2.14% of the 3% limit.
 
 Test
 ----
 
 Full scan uses the kit's ``SDFH`` flops, stitched along the clock tree
 after it is built. The routed netlist is the reference for test patterns.
-The release run's scan check shifted a pattern through all 8 chains of
+The record run's scan check shifted a pattern through all 8 chains of
 the routed netlist, 15,761 flops in all, spare flops included.
 
 .. list-table::
@@ -485,7 +488,7 @@ Keep both resets released while you shift, as the shift mode assumes.
 with a fifth of the period (2 ns in shift) outside the block on each side,
 and ``scan_en`` against ``clk`` with the same budget. The functional
 budgets of the coefficient, result and APB buses also hold in shift mode.
-Sign-off's least setup slack in shift mode is 4,131.3 ps at SS. Hold
+Sign-off's least setup slack in shift mode is 4,147.9 ps at SS. Hold
 ``scan_en`` at 0 in functional operation.
 
 The models carry ``scan_en`` with setup and hold arcs against both
@@ -510,9 +513,9 @@ The kit's SRAM abstracts place some pins closer to a supply strap than the
 M4 spacing rule allows, which a DRC run at the core level can report
 inside the SRAM outlines. The README, section What is closed and open,
 gives the count. Sign-off does not count markers inside a kit SRAM's
-outline. The release run's DRC found no violation in its sample of 90 of
-the die's 450 windows, and two more draws on the record build found none,
-so at most 270 windows were checked.
+outline. The record run's DRC found no violation in its sample of 90 of
+the die's 450 windows, and the other 360 windows of layout-16 were not
+checked in that run.
 
 Rebuilding the block
 --------------------
@@ -544,12 +547,11 @@ builds what it needs first:
    * - ``make signoff``
      - the whole build, the sign-off run, the project's checks, and the views built and read back
 
-To rebuild release 1.5, clone commit 99b8f6c, set ``FLOW_HOME`` to the
+To rebuild release 1.6, clone commit aade001, set ``FLOW_HOME`` to the
 installed flow's folder and run ``make signoff SIGNOFF_FLAGS="--release
--j 8"`` with an empty build folder. The release run took 76 minutes this
-way and rebuilt the final DEF ``90e43bc9`` of the record run byte for
-byte. Its SPEF differed from the record run's only in the date line, and
-its GDS in 1,146 bytes with the same geometry.
+-j 8"`` with an empty build folder. The record run of 6a681de, the same
+build with ``--record``, took 49 minutes and built the final DEF
+``29b353e1``.
 
 The ``eco`` stage (``flow/eco.tcl``) starts from the routed database. It
 extracts the wires, repairs slew, capacitance, setup and hold (with a hold
@@ -562,7 +564,7 @@ database unrepaired.
 The ``spares`` stage, between placement and the tree, places groups of 18
 spare cells and a tie cell by the rule of the specification, section
 Spare cells, with inputs tied low, outputs open, fixed and marked
-dont_touch. On layout-15 the rule gave 45 groups, 855 cells. A later
+dont_touch. On layout-16 the rule gave 45 groups, 855 cells. A later
 change clears the dont_touch mark of each spare that it takes, and a spare
 flop is already on a scan chain (specification, sections Spare cells and
 Metal-only changes). ``make check-spares`` holds the final layout to
@@ -617,14 +619,15 @@ when no sign-off run has been made.
 
 ``make handoff-compare`` holds the abstract's pins to release 1.4's
 reference (``tests/reference/release14``) by name, direction, use and
-layer, and the pin order byte for byte. In the release run it passed on
+layer, and the pin order byte for byte. In the record run it passed on
 all 332 pins and the 333 lines of the pin order.
 
 Change history
 --------------
 
 Each entry says what an integrator of the previous release sees change.
-The table gives the main figures of each release from its release run.
+The table gives the main figures of each release from its release run,
+and those of release 1.6 from the record run of 6a681de.
 Power is at TT on the testbench's workload, over the whole run up to
 release 1.2 and over its sustained segment from release 1.3, which is the
 segment that the chip budgets.
@@ -640,6 +643,14 @@ segment that the chip budgets.
      - ``ID``
      - power (mW)
      - IR drop
+   * - 1.6
+     - aade001
+     - layout-16
+     - 296.406 x 148.23
+     - 1,000 ps
+     - 0x5244_0002
+     - 55.5 (21.8 without SRAMs)
+     - 0.86%
    * - 1.5
      - 99b8f6c
      - layout-15
@@ -688,6 +699,19 @@ segment that the chip budgets.
      - 0x5244_0001
      - 55.2, whole run
      - 0.90%
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 (commit aade001) starts no core-register request on the
+``clk`` side of the APB crossing while either reset holds the crossing,
+and is laid out again as layout-16 in release 1.5's outline, with its pins,
+pin order and straps. Before the fix, an APB reset after an odd number of
+core-register accesses acted the last one again, so ``ERROR`` lost a
+``FRAME`` bit set after a write of 1 to ``ERROR``, or gained ``SEQUENCE``
+after a ``CLOSE``. Every figure that comes from placement and routing
+moved, and the coefficient bus now meets hold at FF without a minimum
+delay.
 
 Release 1.5.1
 ~~~~~~~~~~~~~
