@@ -275,8 +275,8 @@ the interrupting beat.
      - 1054
      - 1053
 
-The figures are in cycles of ``clk`` and hold for releases 1.3 and 1.4:
-the faster clock of release 1.4 added no pipeline stage. An
+The figures are in cycles of ``clk`` and hold from release 1.3 on: the
+faster clock of release 1.4 added no pipeline stage. An
 unloaded block of N coefficients waits N + 29 cycles, one for each position
 that the lane walks and 29 for the pipeline from the coefficient bus to the
 result bus, and one more where a later block's survivor write on the other
