@@ -629,6 +629,14 @@ them.
      - pass: 64 groups, 1,216 cells, every register within 29.6 um of a spare of each kind
      - 14 s
 
+On layout-16 (record run of 6a681de, runs/layout16.rst) every check
+passed: the scan shift through 8 chains of 15,761 flops (2,239 or 2,238 on
+``clk``, 89 on ``pclk``), known outputs after reset in all three runs, SLVT
+5,821 of 58,107 cells (10.02%), the trellis loop at 38.5 ps (10,945 pairs,
+none under an exception) with the 600 ACS term registers at 43.3 ps into
+the 104 path-metric data pins, the outline and pins, and the spare cells
+(45 groups, 855 cells).
+
 On layout-14 (record run of release 1.4, runs/layout14.rst) every check
 passed: the scan shift through 8 chains of 15,818 flops, known outputs
 after reset in all three runs, SLVT 5,196 of 58,011 cells (8.96%), the

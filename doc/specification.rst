@@ -12,8 +12,8 @@ that the lanes read.
 
 The block is one flat ASAP7 hard macro, clocked at 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C), in a die of 296.406 x 148.23 um. This document
-states revision 2 of the function (``ID`` 0x5244_0002) as release 1.5
-builds it (release 1.5.1 ships the same block), and the last section, Earlier releases, says how earlier
+states revision 2 of the function (``ID`` 0x5244_0002) as release 1.6
+builds it, and the last section, Earlier releases, says how earlier
 releases differed. The ports, beat layouts, registers, protocols and
 resets are in the interface document. The reference model
 (``model/rdoq_model.py``) follows the Function section exactly.
@@ -671,14 +671,14 @@ moves a group by at most 0.30 um, well within the margin. If a region
 holds no free site, the spare stage stops and names the unit. The fill
 step depends on the placement only through the cells that the first step
 has already served, so the number of groups stays close to the number of
-cells with room for a group. On layout-15's placement the rule gives 45
-groups (15 for the units' regions and 30 to fill), 855 cells or 1.5% of
-the placed cells, in the spare check of the release run of 99b8f6c. The
+cells with room for a group. On layout-16's placement the rule gives 45
+groups (13 for the units' regions and 32 to fill), 855 cells or 1.5% of
+the placed cells, in the spare check of the record run of 6a681de. The
 rule's self-test (``make spares-rule-selftest``), run on that placement
 moved by 0.54 or 1.08 um in any direction, mirrored, or scattered by up to
-2.16 um, gives 43 to 45 groups with two or more in every region. The
-largest distance from a register to the nearest group is about 35 um,
-which is a few gate delays of wire at the slow corner.
+2.16 um, gives 43 to 45 groups with two or more in every region (CI on
+aade001). The largest distance from a register to the nearest group is
+about 38 um, which is a few gate delays of wire at the slow corner.
 
 Each group holds the cells below, 18
 spares and the tie cell that ties their inputs.
@@ -743,7 +743,7 @@ a spare is therefore scannable without a change to the chains: a change
 rewires D and adds loads to QN, which already drives the next scan input.
 A group's flops take the clock domain with the most registers within one
 pitch around its site. A domain that wins no group takes the group nearest
-the centre of its registers. On layout-15's placement, ``spare_44``, the
+the centre of its registers. On layout-16's placement, ``spare_44``, the
 northernmost group at the centre of the core, takes ``pclk`` and the
 others take ``clk``. A new register that must follow a lane's clock gate
 takes the gate's enable in logic, with the ``ao22`` as a hold mux.
@@ -830,7 +830,10 @@ analysis took 2.0 mW for each 256x256 SRAM and 0.6 mW for the 256x64.
 Their ACS compared the options on differences of three or four operands
 (path metrics, branch metrics and the end option), formed in the step's
 own cycle beside the sums. ``make acs-proof`` proves the ACS above equal
-to that one, as release 1.3 (commit dedae05) holds it.
+to that one, as release 1.3 (commit dedae05) holds it. Every release
+before 1.6 started a core-register request while a reset held the APB
+crossing, so an APB reset after an odd number of core-register accesses
+acted the last one again (design review B1).
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +841,7 @@ to that one, as release 1.3 (commit dedae05) holds it.
 
    * - release
      - commit, layout
-     - difference from release 1.5
+     - difference from release 1.6
    * - 1.0
      - e142330, layout-9
      - Revision 1 (``ID`` 0x5244_0001, ``STATUS`` bit 3 reads 0), the RTL of the freeze at a0bbadc. No spare cells and no bank clock gates. The constraints stated no clock-path transition, and each chain's last flop drove the wire to its scan output.
@@ -854,10 +857,12 @@ to that one, as release 1.3 (commit dedae05) holds it.
    * - 1.4
      - 9831363, layout-14
      - The function, clock and ACS of release 1.5 in the first outline. The survivor SRAM stood 10.8 um off the core's south edge and placement ran at a density of 0.5. Only the ACS cones went to SLVT after the first placement. Every chain ended in a buffer, and the rule gave 64 groups (1,216 cells) with 13 x 6 fill cells.
+   * - 1.5, 1.5.1
+     - 99b8f6c and 4166dd7, layout-15
+     - The outline, flow and settings of release 1.6 with the request start above. Release 1.5.1 added verification only.
 
 On revision 2's placement in the first outline, release 1.1's grid leaves
 the core registers without a group when the cells move 1.08 um south, and
 114 of its 120 origins on a 2.16 um step leave some region short of two
-groups. On layout-15's placement that grid fails as placed, and so do all
-120 origins (the rule's self-test on the placed layout of the release run
-of 99b8f6c).
+groups. On layout-16's placement that grid fails as placed, and so do all
+120 origins (the rule's self-test on the placed layout, CI on aade001).
