@@ -24,3 +24,4 @@ layout-15b,428a6e8 (15a with the cells of paths under 50 ps after the first plac
 layout-15c,428a6e8 (15b with hold repair only at endpoints under the margin),global route,23.2,0,8.1,0,,,,,"not run; placed as 15b; the same SRAM clock buffer at 65.5 ps",layout15.rst
 layout-15d,428a6e8 (15c with no SRAM clock buffer taken as a register leaf),final,22.3,0,8.1,0,0,57742,10560,66.7,"sign-off timing, clocks, power and IR only: setup +28.1 SS (TT +254.0, FF +306.4), hold +23.9 SS / +7.1 FF, skew 16.2 ps, block_power_mw 20.383, IR 0.94%; the record run of bf02d8e on this layout gave SIGNOFF PASS rdoq: 28 passed but check-scan failed (chain 1 one inversion off); hold buffers 906",layout15.rst
 layout-15,428a6e8 (release 1.4's RTL; 43,936 um2 outline; 15d with the scan chain ends on an inverter where the kept port paths invert),final,31.2,0,8.1,0,0,57750,10542,66.6,"SIGNOFF PASS rdoq: 28 passed in the record run of make signoff at 35ba622 and 29 passed in the release run (fresh clone of 99b8f6c, record 21/21, same final DEF 90e43bc9); die 43,936.3 um2; sign-off setup +39.2, hold +24.1 SS / +5.6 FF, loop +42.4, ACS term registers +61.6; block_power_mw 20.268 (goal at most 24.872); skew 16.0 ps; hold buffers 914 (45 serving no endpoint); spares 855 cells in 45 groups by the rule; DRC 0 in three draws",layout15.rst
+layout-16,6a681de (release 1.5's flow and outline; the core registers' request start qualified by both resets),final,23.0,0,8.2,0,0,58197,10605,66.8,"SIGNOFF PASS rdoq: 29 passed in the record run of make signoff at 6a681de; the release run of aade001 failed the faults check alone (fault patch did not apply); 30 passed in the release run of d406944 (record 21/21, faults 2/2, same final DEF 29b353e1); sign-off setup +31.0, hold +17.7 SS / +5.4 FF, loop +38.5, ACS term registers +43.3; block_power_mw 21.763 (goal at most 24.872), the rise over layout-15 all in the clock tree (1,744 clock buffers against 1,381); skew 18.8 ps; hold buffers 945 (39 serving no endpoint); spares 855 cells in 45 groups",layout16.rst
