@@ -218,6 +218,9 @@ Runs
   the LEF, models, netlist, pin order and SDCs equal the record run's byte
   for byte, the SPEF differs in its date line, and the GDS in 1,086 bytes
   with its geometry equal by KLayout's layout comparison.
+- DRC draws on the release run's GDS: ``signoff run signoff/rdoq.toml
+  --only drc --seed 2`` and ``--seed 3``, 90 windows each: 0 violations in
+  both (53,313 and 52,978 stock markers in 14 rules, not judged).
 - ``make equiv-final`` on the same final database: EQUIVALENT in 22 s
   (tools/logs/equiv_final_layout16.txt).
 
