@@ -58,7 +58,10 @@ traceback stops while its results wait their turn at the merger. A
 monitor of the lanes, not kept, counted about 20,000 cycles a lane of
 walks waiting for survivor room with three lanes, and none with two. The
 cycle model on the same 400 blocks gives 0.992, 0.914 and 0.466 steps a
-lane a cycle. One lane uses 128 of the SRAM's 256 rows, since its row
+lane a cycle. Only the workload and ``ring_wrap`` runs are used at other
+lane counts: the bench's other runs expect two lanes (``backpressure``
+reads both lanes busy in ``STATUS``, ``sizes`` needs lane 1 alone), and
+they fail at one lane, and ``sizes`` also at three. One lane uses 128 of the SRAM's 256 rows, since its row
 address has 7 bits.
 
 Window and error bits (K, J)
