@@ -530,8 +530,8 @@ of ``clk`` after ``rst_n`` rises. While the synchronized ``presetn`` is
 asserted on the ``pclk`` side, ``apb_pready`` is low. An access waiting
 for the crossing when either reset reaches the ``pclk`` side ends with
 ``apb_pslverr`` in the next cycle, or, for ``presetn``, is dropped. A
-dropped write to ``CTRL`` or ``ERROR`` may already have acted in the core.
-Read ``STATUS`` or ``ERROR`` to tell.
+dropped write to ``CTRL``, ``ERROR`` or ``PROB`` may already have acted in
+the core. Read ``STATUS`` or ``ERROR`` to tell.
 
 An access to a core register that begins within 4 cycles of ``pclk``
 after ``rst_n`` rises can still see the core in reset and end with
